@@ -1,0 +1,356 @@
+Caribou-RSE interface
+=====================
+
+``rse_engine`` sorts a batch of up to 4,096 rows by up to eight key columns and
+returns the row permutation. Software queues one command per column over APB,
+the keys of each column arrive on the column stream, and after the last column
+of a batch the permutation leaves on the permutation stream. This document
+gives everything that is visible at the engine's ports and registers, and the
+ports of the slice by interface. Sizes and timing inside the engine are in the
+Caribou-RSE specification.
+
+Engine ports
+------------
+
+========================= ===== ======== ===============================================
+Port                      Dir   Clock    Use
+========================= ===== ======== ===============================================
+``clk``                   in             core clock, 1.0 ns
+``rst_n``                 in    async    core reset, active low
+``pclk``                  in             APB clock, 10 ns, asynchronous to ``clk``
+``presetn``               in    async    APB reset, active low
+``col_valid``             in    clk      column beat offered
+``col_ready``             out   clk      column beat accepted when both are high
+``col_data[127:0]``       in    clk      four 32-bit keys, row ``4b+i`` in bits ``32i+31:32i``
+``col_last``              in    clk      last beat of a column
+``perm_valid``            out   clk      permutation beat offered
+``perm_ready``            in    clk      permutation beat taken when both are high
+``perm_data[127:0]``      out   clk      eight 16-bit row indices, position ``8k+i`` in bits ``16i+15:16i``
+``perm_last``             out   clk      last beat of a permutation
+``apb_paddr[11:0]``       in    pclk     byte address
+``apb_psel``              in    pclk
+``apb_penable``           in    pclk
+``apb_pwrite``            in    pclk
+``apb_pwdata[31:0]``      in    pclk
+``apb_prdata[31:0]``      out   pclk
+``apb_pready``            out   pclk
+``apb_pslverr``           out   pclk
+``scan_en``               in             scan shift enable, low in functional mode
+``scan_in[20:0]``         in             scan chain inputs
+``scan_out[20:0]``        out            scan chain outputs
+========================= ===== ======== ===============================================
+
+Both streams follow the usual valid/ready rules. A beat is transferred in
+every ``clk`` cycle in which valid and ready are both high. Once
+``perm_valid`` is high, the engine holds it and ``perm_data`` and
+``perm_last`` steady until the beat is taken. The engine never waits for
+``perm_ready`` before raising ``perm_valid``. ``col_ready`` may fall without a
+transfer, and the column source may lower ``col_valid`` at any time.
+
+Scan chains 0 to 15 run through the slices (chains 0 to 3 through
+``u_slice0`` and so on), chains 16 to 19 through the top's ``clk`` registers
+and chain 20 through its ``pclk`` registers. Until the chains are stitched in
+layout, ``scan_out`` is driven low and ``scan_in`` is unread.
+
+Commands and batches
+--------------------
+
+A command describes one column: its row count ``n`` (1 to 4,096), its digit
+count ``D`` (1 to 4, so keys of 8 to 32 bits), and whether it starts and ends
+a batch. A batch is one or more columns with the same ``n``, given from the
+least significant column to the most significant. Each column is sorted by a
+stable LSD radix sort on digits ``key[7:0]`` to ``key[8D-1:8D-8]``, starting
+from the permutation that the previous column of the batch left. The first
+column starts from the identity. After the column with the end flag the engine
+streams the batch's permutation: position ``p`` holds the row that is ``p``-th
+in the sorted order.
+
+The column for a command arrives on the column stream as ``ceil(n/4)`` beats.
+Beat ``b`` carries rows ``4b`` to ``4b+3``. In the last beat the keys of rows
+at or above ``n`` are ignored. ``col_last`` must be high on beat
+``ceil(n/4)-1`` (counting from zero) and on no other beat.
+
+Commands are taken from the queue in order. The engine pairs each command
+with the next column on the stream. The rules below decide what happens to a
+command and its column. Every column is consumed exactly once, up to and
+including the beat with ``col_last``, so the stream stays aligned with the
+commands whatever the outcome.
+
+================================================ ==========================================================
+Command at the head of the queue                 Outcome
+================================================ ==========================================================
+start flag, no batch open                        opens a batch with this ``n``; the column is sorted
+start flag, healthy batch open                   the open batch is abandoned without output and
+                                                 ``RESTARTED`` is set; a new batch opens and runs normally
+start flag, batch being discarded                discarding stops; a new batch opens and runs normally
+no start flag, healthy batch open, same ``n``    the column is sorted as the batch's next column
+no start flag, healthy batch open, other ``n``   refused: ``ROWS_CHANGED`` is set, the column is discarded
+                                                 and the batch is aborted
+no start flag, no batch open                     refused: ``NOT_OPEN`` is set and the column is discarded
+no start flag, batch being discarded             the command and its column are discarded silently
+================================================ ==========================================================
+
+A column whose ``col_last`` comes before beat ``ceil(n/4)-1`` ends at that
+beat, sets ``LAST_EARLY`` and aborts its batch. A column that has no
+``col_last`` on beat ``ceil(n/4)-1`` sets ``LAST_LATE``, aborts its batch, and
+is consumed until its ``col_last``. An aborted batch gives no permutation.
+From the abort on, the engine discards every following command that has no
+start flag, with its column. Discarding ends after a command with the end flag,
+or before a command with the start flag, which then runs normally. A command
+that is refused or discarded, or whose own column aborts the batch, closes the
+batch if it has the end flag. The column of a refused or discarded command is
+consumed up to its ``col_last`` without a length check, so it never sets
+``LAST_EARLY`` or ``LAST_LATE``.
+
+The end flag of a sorted column closes the batch, and its permutation is then
+streamed. A one-column batch has both flags. The digit count and the two flag
+bits may differ from column to column.
+
+Permutation stream
+------------------
+
+A batch of ``n`` rows gives ``ceil(n/8)`` beats, ``perm_last`` on the last.
+Beat ``k`` holds positions ``8k`` to ``8k+7``, each as a 16-bit index whose
+upper four bits are zero. Indices at positions ``n`` and above in the last beat
+are zero. The engine starts the next column's copy only after the last beat has
+been taken, so back-pressure on ``perm_ready`` stalls the following batch and
+nothing else. While a column is sorted, the next column's beats are accepted
+into the staging buffer.
+
+Registers
+---------
+
+The registers are 32 bits wide and on ``pclk``. Every access completes. Reads
+of undefined addresses return zero, and writes to them and to read-only
+registers are ignored with an OKAY response.
+
+========= ========= ====== ==============================================
+Address   Name      Access Use
+========= ========= ====== ==============================================
+``0x000`` COMMAND   W      queues one command; reads as zero
+``0x004`` STATUS    R      free entries and engine state
+``0x008`` ERRORS    R/W1C  sticky error flags
+``0x00C`` CYCLES    R      cycles of the last finished column
+========= ========= ====== ==============================================
+
+COMMAND
+~~~~~~~
+
+====== ============ ============================================================
+Bits   Field        Meaning
+====== ============ ============================================================
+11:0   ``ROWS``     ``n - 1``
+13:12  ``DIGITS``   ``D - 1``
+16     ``START``    the column starts a batch
+17     ``END``      the column ends a batch
+21:20  ``FLAGS``    reserved for descending (bit 20) and signed (bit 21) columns;
+                    carried to every slice and not yet acted on
+others              ignored
+====== ============ ============================================================
+
+A write to COMMAND is refused with ``apb_pslverr`` when ``STATUS.FREE`` is
+zero (``QUEUE_FULL`` is set) or when ``STATUS.READY`` is low (``BLOCKED`` is
+set). A refused write queues nothing. An accepted write may take wait states
+while the previous command is still crossing to the core, at most 12 ``pclk``
+cycles. All other accesses take none.
+
+STATUS
+~~~~~~
+
+The APB side keeps a copy of the core's state that is renewed at least every
+16 ``pclk`` cycles. All fields but ``FREE`` and ``READY`` come from that copy.
+
+====== ============== ===================================================================
+Bits   Field          Meaning
+====== ============== ===================================================================
+2:0    ``FREE``       queue entries that writes may still fill; never more than the
+                      core really has, and raised only when a new copy arrives
+4      ``READY``      the APB side accepts commands
+5      ``BUSY``       the core holds a queued command, a column in staging, or sorts or streams
+6      ``BATCH``      a healthy batch is open
+7      ``DISCARD``    an aborted batch is being discarded
+8      ``STREAM``     a permutation is being streamed
+18:16  ``QUEUED``     commands in the core's queue
+====== ============== ===================================================================
+
+ERRORS
+~~~~~~
+
+Each bit is set by its event and cleared by writing 1 to it. The core's events
+reach this register with the next copy of its state.
+
+===== ================= ============================================================
+Bit   Name              Set when
+===== ================= ============================================================
+0     ``NOT_OPEN``      a command without the start flag found no open batch
+1     ``ROWS_CHANGED``  a command continued a batch with another ``n``
+2     ``LAST_EARLY``    ``col_last`` came before the column's last beat
+3     ``LAST_LATE``     the column's last beat came without ``col_last``
+4     ``RESTARTED``     a start flag abandoned a healthy open batch
+8     ``QUEUE_FULL``    a COMMAND write found ``FREE`` at zero
+9     ``CORE_RESET``    the APB side saw a reset of the core
+10    ``BLOCKED``       a COMMAND write came while ``READY`` was low
+===== ================= ============================================================
+
+CYCLES
+~~~~~~
+
+Bits 19:0 hold the ``clk`` cycles of the last column that was sorted, from the
+first cycle of its copy to the cycle in which its last scatter write landed.
+It reads zero until a column has been sorted since the core's reset.
+
+Resets
+------
+
+Both resets may be asserted and released at any time, independently. A reset
+is taken in at least four cycles of its own clock, so ``rst_n`` must stay low
+for four ``clk`` cycles and ``presetn`` for four ``pclk`` cycles. The clock of
+a domain must run during its reset.
+
+A reset of ``clk`` alone aborts any open batch without output, empties the
+command queue and the staging buffer, and stops the sort and the output stream.
+``rst_n`` passes a two-flop synchronizer, so the core enters reset at the third
+``clk`` edge after ``rst_n`` falls and leaves it at the third edge after
+``rst_n`` rises. ``col_ready`` and ``perm_valid`` are low for as long as the
+core is in reset. Commands that were written
+before the APB side saw the core's reset are lost, like those in the queue. The
+APB side sees the reset within four ``pclk`` cycles of its start, sets
+``CORE_RESET`` and lowers ``READY``, and refuses every COMMAND write until the
+core has left reset and both sides have agreed on an empty queue. ``READY``
+then rises, with ``FREE`` at 4. The bucket counters and the permutation need
+no clearing: every count starts from cleared counters, and every batch from the
+identity.
+
+A reset of ``pclk`` alone clears the APB registers, including ``ERRORS`` and
+any command still in the mailbox, and leaves the queue, the running column and
+the output stream alone. The APB side stays in reset until the third ``pclk``
+edge after ``presetn`` rises, and it answers a COMMAND write in that time with
+``apb_pslverr`` and no ``ERRORS`` bit. Afterwards ``READY`` stays low, and
+COMMAND writes are refused, until the core has acknowledged the reset and a new
+copy of its state has given ``FREE``. Core errors that occur between
+``presetn`` and the rise of ``READY`` are not recorded. A command that was
+accepted in the 12 ``pclk`` cycles before ``presetn`` fell may or may not have
+reached the queue, so software reads ``STATUS.QUEUED`` once ``READY`` is high.
+
+Either reset also resets both ends of the command mailbox. The side that was
+reset holds the other side's receiver in reset until it has acknowledged, so a
+short pulse can neither replay an old command nor make one up.
+
+Where requests meet
+-------------------
+
+============================================== =================================================================
+Case                                           Outcome
+============================================== =================================================================
+COMMAND write in the cycle the queue drains    both happen; the APB side learns of the free entry only from the
+                                               next copy, so a write that finds ``FREE`` at zero is refused
+COMMAND write to a full queue                  refused with ``apb_pslverr``, ``QUEUE_FULL`` set, nothing queued
+COMMAND write while the previous one crosses   wait states until the mailbox is free, then accepted
+W1C of ERRORS in the cycle an event arrives    the event wins: the bit stays set
+``col_last`` on the wrong beat                 see Commands and batches: the batch is aborted
+command that changes ``n`` inside a batch      refused, batch aborted, its column discarded
+scatter write and lane read on one macro       the write goes first; the read waits one cycle
+two lanes at one bank arbiter                  one is granted, in round-robin order; the other waits
+two lanes reading one permutation macro        priority alternates between the two lanes
+============================================== =================================================================
+
+Sort slice ports
+----------------
+
+``rse_slice`` owns a quarter of the rows. Every input is captured by a register
+at the slice edge, and every output is driven by a register there. All ports
+are on ``clk``, and every port lies on the south edge. In the tables, a port's
+cycle is the cycle in which its value is present at the slice edge.
+
+Clock, reset, scan and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== =====================================================================
+Port                     Dir   Use
+======================== ===== =====================================================================
+``clk``                  in    core clock
+``rst_n``                in    synchronous reset from a top register, active low
+``scan_en``              in    scan shift enable
+``scan_in[3:0]``         in    scan chain inputs
+``scan_out[3:0]``        out   scan chain outputs
+``ctl_phase[2:0]``       in    0 idle, 1 clear, 2 count, 3 prefix, 4 scatter, 5 output
+``ctl_start``            in    one-cycle pulse that starts ``ctl_phase``
+``ctl_digit[1:0]``       in    digit index ``k`` of the sweep
+``ctl_digits[1:0]``      in    column's digit count minus one
+``ctl_rows[12:0]``       in    row count ``n`` of the batch, 1 to 4,096
+``ctl_rbuf``             in    permutation buffer that the sweep reads
+``ctl_identity``         in    the sweep reads the identity instead of a buffer
+``ctl_flags[1:0]``       in    the command's reserved flags, unread until the descending and signed change
+``ctl_slice[1:0]``       in    the slice's place, tied at each instance
+``ctl_done[1:0]``        out   lane ``j`` has finished the phase, or is idle
+======================== ===== =====================================================================
+
+The top holds every ``ctl_`` input steady from ``ctl_start`` to the end of the
+phase. ``ctl_done[j]`` is low from the third cycle after ``ctl_start`` until
+lane ``j`` has finished, and the sequencer ignores it for six cycles after
+``ctl_start``. In the clear phase each lane writes zero to its 256 counters. In
+the count and scatter phases lane ``j`` sweeps positions
+``p = 1024 ctl_slice + 512 j + i`` for every ``i`` from 0 with ``p < n``. In
+the prefix and output phases the lanes are idle and done.
+
+Gather requests and returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== =====================================================================
+Port                     Dir   Use
+======================== ===== =====================================================================
+``req_valid[1:0]``       out   lane ``j`` sends a gather request
+``req_row[23:0]``        out   its row, bits ``12j+11:12j``
+``req_credit[1:0]``      in    one pulse for each request that the hub has taken from lane ``j``'s queue
+``ret_valid[1:0]``       in    a key returns to lane ``j``
+``ret_key[63:0]``        in    the key, bits ``32j+31:32j``
+======================== ===== =====================================================================
+
+Each lane holds 8 request credits after reset and sends only with a credit.
+Returns come in the order of the lane's requests, at most one a cycle.
+
+Scatter writes
+~~~~~~~~~~~~~~
+
+======================== ===== =====================================================================
+Port                     Dir   Use
+======================== ===== =====================================================================
+``sct_valid[1:0]``       out   lane ``j`` sends a scatter write
+``sct_pos[23:0]``        out   its target position ``p``, bits ``12j+11:12j``
+``sct_row[23:0]``        out   the row index to store there
+``sct_credit[1:0]``      in    one pulse for each scatter write that the hub has taken
+======================== ===== =====================================================================
+
+Each lane holds 8 scatter credits after reset.
+
+Key banks, counters and readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== =====================================================================
+Port                     Dir   Use
+======================== ===== =====================================================================
+``kb_en[3:0]``           in    access to key bank ``b``
+``kb_we[3:0]``           in    the access writes
+``kb_addr[31:0]``        in    word of bank ``b``, bits ``8b+7:8b``
+``kb_wdata[127:0]``      in    key for bank ``b`` in bits ``32b+31:32b``; in the prefix phase the
+                               offsets of lane 0 (bits 63:0) and lane 1 (bits 127:64)
+``kb_rdata[127:0]``      out   shared read data: bank ``b``'s key in bits ``32b+31:32b``; in the
+                               prefix phase counters of lane 0 and lane 1; in the output phase the
+                               indices of permutation macros 0 to 7, 12 bits each, in bits 95:0
+``cnt_ren``              in    read counter word ``cnt_raddr`` of both lanes
+``cnt_raddr[5:0]``       in
+``cnt_wen``              in    write both lanes' counter word ``cnt_waddr`` from ``kb_wdata``
+``cnt_waddr[5:0]``       in
+``out_en``               in    read word ``out_addr`` of all eight permutation macros
+``out_addr[7:0]``        in    ``{buffer, p[9:3]}``
+``pb_valid[7:0]``        in    scatter write to permutation macro ``m``
+``pb_addr[63:0]``        in    its word ``{buffer, p[9:3]}``, bits ``8m+7:8m``
+``pb_row[95:0]``         in    the row index, bits ``12m+11:12m``
+======================== ===== =====================================================================
+
+A read presented in cycle ``c`` on ``kb_``, ``cnt_`` or ``out_`` gives its data
+on ``kb_rdata`` in cycle ``c+3``. A write presented in cycle ``c`` on ``kb_``,
+``cnt_`` or ``pb_`` is stored at the end of cycle ``c+1``. A counter word holds
+four 16-bit counters, bucket ``4w+i`` in bits ``16i+15:16i``. The top uses
+``kb_`` for copy writes and gathers, ``cnt_`` only in the prefix phase and
+``out_`` only in the output phase.

@@ -1,0 +1,307 @@
+Caribou-RSE specification
+=========================
+
+Caribou-RSE sorts a batch of up to 4,096 rows by up to eight key columns and
+returns the row permutation. Each column is sorted by a stable
+least-significant-digit radix sort with 8-bit digits, so a 32-bit column takes
+four digit passes, and the permutation is the only state carried from one
+column to the next. Keys arrive on a 128-bit stream from the west, the
+permutation leaves on a 128-bit stream to the east, and software queues one
+command per column over APB from the south. What is visible at the ports and
+registers is defined in the Caribou-RSE interface document. This document
+describes how the engine is built, and why.
+
+The engine is a top level, ``rse_engine``, and one hardened partition,
+``rse_slice``, placed four times (``u_slice0`` to ``u_slice3``, west to east).
+Each slice owns a quarter of the rows and runs two lanes, so the engine has
+eight lanes. The top holds the staging buffer for the next column, the request,
+return and scatter crossbars, the prefix sum over the eight lanes, the
+sequencer and the APB command queue. The engine targets 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C) in ASAP7, with 58 SRAM macros and about 112,000
+cells.
+
+Where rows and positions live
+-----------------------------
+
+A row index ``r`` and a permutation position ``p`` are 12 bits each. Keys are
+interleaved by row so that 16 consecutive rows fall in 16 different key banks,
+and the bank number is hashed with the row's upper bits so that a sorted or
+identifier column does not send every lane to one bank. Positions belong to
+lanes in blocks of 512, which the stable sort needs, and each slice spreads its
+1,024 positions over its eight permutation macros so that eight consecutive
+positions can be read in one cycle for the output stream.
+
+============================== ============================= ============================ =====================
+Item                           Slice                         Macro                        Word
+============================== ============================= ============================ =====================
+key of row ``r``               ``h[1:0]``, ``h = r[3:0] ^ r[11:8]``  key bank ``h[3:2]``   ``r[11:4]``
+position ``p``                 ``p[11:10]``                  permutation macro ``p[2:0]`` ``{buffer, p[9:3]}``
+lane that owns ``p``           lane ``p[11:9]`` (slice ``p[11:10]``, lane ``p[9]``)
+staging word of row ``r``      top                           staging macro ``r[3]``,      ``r[11:4]``
+                                                             key slot ``r[2:0]``
+counter of bucket ``d``        the lane's                    counter macro                ``d[7:2]``, field ``d[1:0]``
+============================== ============================= ============================ =====================
+
+For example row 0x9A7 has ``h = 0x7 ^ 0x9 = 0xE``, so its key lies in slice 2,
+bank 3, word 0x9A. Position 0x9A7 belongs to lane 4 (slice 2, lane 0) and lies
+in permutation macro 7 of slice 2, at word 0x34 of the buffer.
+
+The permutation is double-buffered inside each permutation macro. The low 128
+words hold buffer 0 and the high 128 words buffer 1. A digit pass reads one
+buffer and writes the other, and a batch's first column starts from the
+identity. Each macro word holds one 12-bit index, because the single-port
+macros have no write mask. The four slices are identical, and each learns its
+place from ``ctl_slice[1:0]``, which the top ties to a constant at each
+instance.
+
+Operation of one column
+-----------------------
+
+A column is sorted in the phases below. The sequencer in the top drives every
+slice's ``ctl_`` ports and steps from phase to phase once every lane reports
+done.
+
+1. Copy. The copy reads one word from each staging macro per cycle (16 keys)
+   and writes one key into each of the 16 key banks, routing key slot ``j`` of
+   staging word ``w`` to bank ``j ^ w[7:4]``. The XOR keeps the 16 targets
+   distinct in every cycle. A full batch takes 256 cycles, and the counters are
+   cleared at the same time (64 cycles).
+2. Count sweep, for digit ``k``. Every lane reads its positions in order,
+   sends one gather request per row to the hub, and on each return extracts
+   ``key[8k+7:8k]`` and increments that bucket's counter. In both sweeps of
+   digit 0 of a batch's first column a lane uses the identity (``p`` itself) as
+   the row and reads no buffer.
+3. Prefix. The top reads the eight lanes' counters four buckets at a time,
+   computes ``offset[lane][d]`` as the number of rows with a smaller digit plus
+   the rows of digit ``d`` in lower lanes, and writes the offsets back into the
+   counters. This takes 64 cycles and a short pipeline.
+4. Scatter sweep. Every lane reads its positions in order again and gathers
+   each key again. It retires rows strictly in position order: it reads
+   ``offset[d]``, sends the row to that position through the scatter crossbar,
+   and increments ``offset[d]``. Because the lanes own consecutive blocks of
+   positions and retire in order, equal digits keep their order, so the sort is
+   stable.
+5. Clear and swap. Once every scatter write has landed, the sequencer swaps
+   the read and write buffers and clears the counters (64 cycles) before the
+   next digit's count sweep. Every count sweep therefore starts from zero, the
+   first after a reset included, and no counter ever needs a reset.
+
+After the column with the end flag the top streams the final buffer east,
+eight positions per beat, reading one word from each permutation macro of one
+slice per cycle. The next column's copy waits until the last beat has been
+taken. While a column is sorted, the next one is written into the staging
+buffer, so the column stream and the sort overlap.
+
+Clocks and resets
+-----------------
+
+============ ============ ============================== ====================================
+Clock        Port         Period                         Domain
+============ ============ ============================== ====================================
+``clk``      ``clk``      1.0 ns                         the whole datapath, both levels
+``pclk``     ``pclk``     10 ns, asynchronous to ``clk`` APB registers and the command mailbox
+============ ============ ============================== ====================================
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and every
+flop but the synchronizers is on a chain. The kit's scan flops have no
+asynchronous reset, so every functional flop has a synchronous reset. Each
+reset pin goes through a two-flop reset synchronizer in its own domain, which
+needs the clock running. The core reset is then registered once more in the
+top for each slice, and once more inside the slice, before it fans out.
+
+The crossings between the two domains are:
+
+=========================== ============== ==========================================================
+Signal                      Direction      Scheme
+=========================== ============== ==========================================================
+mailbox request toggle      pclk to clk    two-flop synchronizer
+mailbox word (22 bits)      pclk to clk    held while the toggle is in flight, so qualified by it
+mailbox acknowledge toggle  clk to pclk    two-flop synchronizer
+status request, acknowledge both           two-flop synchronizers, four-phase handshake
+status word                 clk to pclk    held while the request is high, so qualified by it
+core reset pending          clk to pclk    two-flop synchronizer, level held until acknowledged
+APB saw core reset          pclk to clk    two-flop synchronizer
+APB reset pending           pclk to clk    two-flop synchronizer, level held until acknowledged
+core saw APB reset          clk to pclk    two-flop synchronizer
+=========================== ============== ==========================================================
+
+A command written over APB waits in a one-entry mailbox, crosses with the
+toggle handshake and lands in the 4-entry command queue. The APB side never
+sees the queue directly. It receives a copy of the core's state through the
+four-phase status handshake about every 10 ``pclk`` cycles, and computes its
+free count as the copy's free entries minus the commands it has sent since the
+copy was sampled. The copy carries the core's count of received commands, so
+the subtraction is exact and the free count can only err low.
+
+Each reset is announced to the other domain by a level that is held until the
+other side acknowledges it. A reset of ``clk`` sets ``core reset pending``,
+which keeps the core's mailbox receiver at zero until the APB side has cleared
+its own toggle, dropped the mailbox word and acknowledged. A reset of
+``pclk`` does the same in the other direction. A short reset pulse can
+therefore not leave one side's toggle set while the other side's is clear,
+which would replay the last command or invent one. The APB side refuses
+commands until both handshakes are complete and a fresh copy of the core's
+state has arrived.
+
+Lanes
+-----
+
+A lane has a position reader, a gather issue stage, an in-flight buffer, the
+digit extraction, a counter unit and a scatter issue stage.
+
+The position reader walks the lane's positions in order. It reads the
+permutation macro that holds the next position through the slice's macro
+arbitration, where scatter writes go first and the two lanes alternate, and
+queues the returned rows in a four-entry buffer.
+
+The gather issue sends one request per cycle when it has a row, a request
+credit (8 per lane, one per entry of its queue in the hub) and a free in-flight
+entry. The in-flight buffer has ``INFLIGHT`` entries used in a circle. Each
+entry holds the row, and once its return has landed, the 32-bit key. Returns
+reach a lane in the order of its requests, so they fill the entries in order
+and the buffer needs no tags. The key registers of each entry are clock-gated
+and load only when their return lands.
+
+The head entry goes through the digit extraction to the counter unit. The
+counter unit keeps 256 counters of 16 bits in the lane's 64x64 two-port macro,
+four to a word, with both ports on ``clk``. It takes one update in every cycle,
+repeats of one bucket included. The digit's word is read from the macro, the
+field is incremented one cycle later, and the new word is written in the cycle
+after that. A read of a word that is still being written would miss the write,
+so the unit bypasses the two most recent writes. The design relies on no
+read-during-write behaviour of the macro.
+
+In the count sweep the head retires as soon as its key has arrived. In the
+scatter sweep the counter's old value is the row's target position, and the
+head retires only with a scatter credit (8 per lane).
+
+The digit extraction is a small block of its own between the head and the
+counter unit, because the descending and signed change will modify it. The
+command's two reserved bits reach it as ``ctl_flags[1:0]``, with the digit
+index and the column's digit count, and the top holds all of them steady for a
+whole column. Spare gates are placed beside it, and its path keeps at least
+50 ps of setup slack so the change fits in place.
+
+Crossbars and the gather round trip
+-----------------------------------
+
+The eight request queues and the 16 bank arbiters form one hub in the middle
+of the band. A queue pops its head in the same cycle that it is granted, which
+needs the grant loop to stay local, so the hub is never split along the band.
+Each queue offers only its head, so a lane is granted at most once per cycle
+and always in issue order. The bank latency is fixed, so returns reach a lane
+in issue order and at most one per cycle. The hub keeps the lane number of each
+grant in a delay line and hands it to the return steering beside the bank's
+slice, so no tag crosses a slice.
+
+A gather takes nine cycles without conflicts, from any lane to any bank and
+back. Every slice port is registered inside the slice, and each band crossing
+(at most 300 um) has a cycle of its own.
+
+===== ========================================== ====================================
+Cycle Stage                                      Place
+===== ========================================== ====================================
+1     lane issue register, ``req_`` port         slice of the lane
+2     request queue, after a band crossing       hub
+3     arbiter and grant register                 hub
+4     bank address register, ``kb_`` port        slice of the bank, after a band crossing
+5     SRAM read                                  slice of the bank
+6     read data register, ``kb_rdata`` port      slice of the bank
+7     return steering register                   top, beside the bank's slice
+8     return register, after a band crossing     top, beside the lane's slice
+9     return port register, ``ret_`` port        slice of the lane
+===== ========================================== ====================================
+
+The scatter crossbar works the same way. Each lane has an 8-entry scatter queue
+in the hub, and each of the 32 permutation macros has an arbiter there. A slice
+can take eight writes in a cycle, one per macro. A scatter write has priority
+at its macro, and a lane's read of that macro waits one cycle.
+
+Shared slice buses
+------------------
+
+Three kinds of reads leave a slice, and never at the same time: key bank reads
+during the sweeps, counter reads during the prefix phase, and permutation reads
+during the output stream. They share the 128-bit ``kb_rdata`` bus, selected by
+the phase. The prefix sum's offsets likewise reuse ``kb_wdata``, which carries
+the copy's keys at other times. This takes 224 pins off each slice edge, which
+leaves about 660 signal pins on its 94 um south edge.
+
+Cycle budget
+------------
+
+The budget below is for a 32-bit column of 4,096 rows on a random permutation.
+With in-order grants and random rows, eight lanes into 16 banks reach about
+three quarters of the peak of eight rows per cycle.
+
+========================================================== ===============
+Phase                                                      Cycles
+========================================================== ===============
+copy, with the first counter clear                         256
+count sweep, 512 rows a lane, with the drain               about 680
+prefix                                                     about 76
+scatter sweep, with the drain                              about 700
+counter clear before each later digit                      64
+column total, four digits                                  about 6,300
+========================================================== ===============
+
+The target is 7,500 cycles at ``INFLIGHT`` 32. The figure
+``FIGURE column_cycles`` is measured by the testbench's workload run at the
+ports: a batch of four random 32-bit columns of 4,096 rows, with the column
+source always offering data, gives the largest interval between the first
+accepted beats of consecutive columns, leaving out the interval between the
+first two (the first column is loaded while the engine is idle). The target
+scales with ``INFLIGHT`` by the measured column time at the chosen depth over
+the time at 32.
+
+Memories
+--------
+
+========================= ======================= ========== ===========
+Use                       Macro                   Per slice  Engine
+========================= ======================= ========== ===========
+key banks                 fakeram7_256x32         4          16
+permutation, two buffers  fakeram7_256x32         8          32
+bucket counters           fakeregfile_64x64       2          8
+staging buffer            fakeram7_256x256                   2
+total                                             14         58
+========================= ======================= ========== ===========
+
+Every macro sits behind a wrapper (``rse_sram_256x32``, ``rse_sram_256x256``,
+``rse_rf_64x64``). The kit ships no usable simulation model of the register
+file and its SRAM models OR a write into the old word, so the project has its
+own models. The kit's SRAM timing views are typical only, so every timing
+figure that rests on them is an estimate and is timed with a 10% derate.
+
+Floorplan
+---------
+
+The top is about 470 by 235 um. The four slices stand in one row along the
+north edge, west to east, with 10 um channels. Below them a band of about
+55 um holds the crossbars, the prefix sum, the sequencer and the command queue,
+so every slice's ports face top logic directly and no slice port crosses a
+channel. The hub sits in the middle of the band, where most of the band's wires
+converge. The two staging macros are stacked at the west end with their pins
+facing east, beside the column stream input, and the output stage sits at the
+east end of the band beside the permutation pins. The farthest path, from
+``u_slice0`` to ``u_slice3``, runs about 300 um along the band and has a full
+cycle each way.
+
+The slice is about 94 by 171 um at 54% utilization, counted as cells, taps and
+macros over the core of the final layout. Its macros fill the northern part
+with their pin edges facing routing channels, the key banks and counter macros
+nearest the lanes. The lanes and bank logic fill the southern part next to the
+ports. The kit's SRAM inputs need about 50 ps of hold, so each macro pin edge
+keeps room for several hold buffers an input, and the outline is sized from a
+placement that includes them.
+
+Each slice routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6
+straps, and its supply pins are the M6 straps. The top routes to M7 and adds
+M7 straps over the whole die, which join the slices' M6 straps and are the
+engine's supply pins. The 3% static drop per rail is shared out as 1.5% to the
+top, measured to the slice supply pins, and 1.5% inside the slice.
+
+``clk`` enters at the middle of the south edge. The top's tree runs along the
+band to each slice's clock pin and balances the slices' internal latency, taken
+from their timing views, against the band's registers. SRAM clock pins hang on
+the register tree at both levels.

@@ -1,6 +1,9 @@
-# Synthesis of one level at the slow corner: gatesyn tools/synth.tcl TOP FILE_LIST SDC NETLIST REPORT_DIR
+# Synthesis of one level at the slow corner:
+# gatesyn tools/synth.tcl TOP FILE_LIST SDC NETLIST REPORT_DIR [BLOCK=LIB ..] [keep=MODULE ..]
 
 lassign $argv top file_list sdc_file netlist report_dir
+set blocks [lsearch -all -inline -not -glob [lrange $argv 5 end] keep=*]
+set kept_modules [lmap word [lsearch -all -inline -glob [lrange $argv 5 end] keep=*] { string range $word 5 end }]
 file mkdir $report_dir
 
 set_thread_count 4
@@ -13,6 +16,15 @@ foreach vt {RVT LVT} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 read_liberty [list $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeram7_256x256.lib]
+
+# Hardened blocks
+# Each block is a black box timed by its own Liberty view, so its RTL stays out of the netlist.
+set blackbox_options {}
+foreach block $blocks {
+    lassign [split $block =] block_name block_lib
+    read_liberty $block_lib
+    lappend blackbox_options -blackbox $block_name
+}
 
 # Cells kept out
 # The kit's scan flops are placed by the scan swap after the floorplan, and DFFHQx4 has no scan twin,
@@ -33,7 +45,12 @@ foreach line [split [read $list_channel] "\n"] {
     if {$line ne "" && ![string match "#*" $line]} { lappend files $line }
 }
 close $list_channel
-read_rtl -top $top {*}$files
+read_rtl -top $top {*}$blackbox_options {*}$files
+
+# Modules that layout places as a unit keep their boundary, so every cell of theirs carries the instance path.
+if {[llength $kept_modules] > 0} {
+    set_keep_hierarchy {*}$kept_modules
+}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

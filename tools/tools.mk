@@ -3,11 +3,11 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 
-# $(call run_synthesis,TOP,FILE_LIST,SDC,NETLIST,REPORT_DIR)
+# $(call run_synthesis,TOP,FILE_LIST,SDC,NETLIST,REPORT_DIR[,BLOCK=LIB keep=MODULE ..])
 # gatesyn only warns on an SDC line it cannot run (SDC-002), so the log is checked afterwards.
 define run_synthesis
 mkdir -p $(5)
-$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 tools/check_log.sh synthesis $(5)/synth.log
 endef
 

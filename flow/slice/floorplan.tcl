@@ -120,15 +120,37 @@ place_in_column [lindex $key_banks 2] 3 left $tier_top
 place_in_column [lindex $key_banks 3] 3 right $tier_top
 
 # Pins
-# Every port lies on the south edge, on the vertical layers, grouped by interface so that the top's
-# band logic meets each bus in one stretch.
+# Every port lies on the south edge, on M5 alone, and each interface holds one stretch of it in
+# proportion to its pin count. West to east in the unmirrored slice the order runs from the
+# sequencer's and the prefix sum's ports to those of the crossbars, with kb_ last. The engine mirrors
+# its two eastern slices, so in every copy kb_, ret_, req_ and sct_ face the hub in the middle of the
+# band, and the return steering of each slice sits right under its kb_rdata pins. A single pin layer
+# lets the plain and the mirrored copies both sit with every pin on the top's tracks.
+set pin_order {ctl_ rst_n scan_ cnt_ out_ pb_ sct_ req_ ret_ kb_}
+set edge_margin 1.0
 set pin_groups {}
-foreach prefix {ctl_ req_ ret_ sct_ kb_ cnt_ out_ pb_ scan_} {
-    set ports [get_ports -quiet ${prefix}*]
-    if {[llength $ports] > 0} { lappend pin_groups -group_pins [lmap port $ports { get_full_name $port }] }
+set pin_total 0
+foreach prefix $pin_order {
+    set names [lsort -dictionary [lmap port [get_ports -quiet ${prefix}*] { get_full_name $port }]]
+    if {[llength $names] == 0} {
+        error "floorplan: no ports for the pin group $prefix"
+    }
+    lappend pin_groups $names
+    incr pin_total [llength $names]
 }
-place_pins -hor_layers M4 -ver_layers {M3 M5} \
-    -exclude top:* -exclude left:* -exclude right:* \
-    {*}$pin_groups
+
+set edge_start $edge_margin
+set edge_span [expr {$die_width - 2 * $edge_margin}]
+foreach names $pin_groups {
+    set edge_end [expr {$edge_start + $edge_span * [llength $names] / $pin_total}]
+    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $edge_start $edge_end]
+    set edge_start $edge_end
+}
+
+# The clock pin takes the middle of the edge, where the top's tree meets every slice alike.
+place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+place_pins -hor_layers M4 -ver_layers M5 \
+    -exclude top:* -exclude left:* -exclude right:*
 
 save_stage floorplan

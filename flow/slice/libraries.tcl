@@ -11,11 +11,18 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# Slow corner only
+# One corner a session, the slow one unless a timing view asks for another
 # Layout uses the same two Vt flavours as synthesis, which keeps SLVT out of the slice.
+set lib_corner SS
+if {[info exists env(LIB_CORNER)]} { set lib_corner $env(LIB_CORNER) }
 set lib_dir $platform/lib/NLDM
+# The kit ships two releases of some FF views; the first release of each group matches the SS views.
 foreach vt {RVT LVT} {
-    foreach lib_file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    set groups {}
+    foreach lib_file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_2*.lib*]] {
+        set group [lindex [split [file tail $lib_file] _] 1]
+        if {[dict exists $groups $group]} continue
+        dict set groups $group $lib_file
         read_liberty $lib_file
     }
 }

@@ -1,0 +1,7 @@
+# Slice abstract for the engine
+
+source flow/slice/libraries.tcl
+read_db $build/repair/repair.odb
+
+file mkdir $build/abstract
+write_abstract_lef -bloat_occupied_layers $build/abstract/rse_slice.lef

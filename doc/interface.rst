@@ -120,9 +120,10 @@ into the staging buffer.
 Registers
 ---------
 
-The registers are 32 bits wide and on ``pclk``. Every access completes. Reads
-of undefined addresses return zero, and writes to them and to read-only
-registers are ignored with an OKAY response.
+The registers are 32 bits wide and on ``pclk``, selected by
+``apb_paddr[11:2]`` (bits 1:0 are ignored). Every access completes. Reads of
+undefined addresses and of reserved bits return zero, and writes to undefined
+addresses and to read-only registers are ignored with an OKAY response.
 
 ========= ========= ====== ==============================================
 Address   Name      Access Use
@@ -148,9 +149,9 @@ Bits   Field        Meaning
 others              ignored
 ====== ============ ============================================================
 
-A write to COMMAND is refused with ``apb_pslverr`` when ``STATUS.FREE`` is
-zero (``QUEUE_FULL`` is set) or when ``STATUS.READY`` is low (``BLOCKED`` is
-set). A refused write queues nothing. An accepted write may take wait states
+A write to COMMAND is refused with ``apb_pslverr`` when ``STATUS.READY`` is
+low (``BLOCKED`` is set) or, with ``READY`` high, when ``STATUS.FREE`` is zero
+(``QUEUE_FULL`` is set). A refused write queues nothing. An accepted write may take wait states
 while the previous command is still crossing to the core, at most 12 ``pclk``
 cycles. All other accesses take none.
 
@@ -158,7 +159,10 @@ STATUS
 ~~~~~~
 
 The APB side keeps a copy of the core's state that is renewed at least every
-16 ``pclk`` cycles. All fields but ``FREE`` and ``READY`` come from that copy.
+16 ``pclk`` cycles. All fields but ``FREE`` and ``READY`` come from that copy,
+as does ``CYCLES``. The copy is cleared when the APB side sees a reset of the
+core, and it is kept across a reset of ``pclk`` alone, because the core's state
+does not change then.
 
 ====== ============== ===================================================================
 Bits   Field          Meaning
@@ -215,7 +219,8 @@ command queue and the staging buffer, and stops the sort and the output stream.
 core is in reset. Commands that were written
 before the APB side saw the core's reset are lost, like those in the queue. The
 APB side sees the reset within four ``pclk`` cycles of its start, sets
-``CORE_RESET`` and lowers ``READY``, and refuses every COMMAND write until the
+``CORE_RESET`` (so the bit is also set after power-up), lowers ``READY``,
+clears its copy of the core's state, and refuses every COMMAND write until the
 core has left reset and both sides have agreed on an empty queue. ``READY``
 then rises, with ``FREE`` at 4. The bucket counters and the permutation need
 no clearing: every count starts from cleared counters, and every batch from the

@@ -341,7 +341,8 @@ Port                     Dir   Use
                                offsets of lane 0 (bits 63:0) and lane 1 (bits 127:64)
 ``kb_rdata[127:0]``      out   shared read data: bank ``b``'s key in bits ``32b+31:32b``; in the
                                prefix phase counters of lane 0 and lane 1; in the output phase the
-                               indices of permutation macros 0 to 7, 12 bits each, in bits 95:0
+                               indices of positions ``8k`` to ``8k+7`` in order, 12 bits each, in
+                               bits 95:0
 ``cnt_ren``              in    read counter word ``cnt_raddr`` of both lanes
 ``cnt_raddr[5:0]``       in
 ``cnt_wen``              in    write both lanes' counter word ``cnt_waddr`` from ``kb_wdata``

@@ -31,20 +31,32 @@ lanes in blocks of 512, which the stable sort needs, and each slice spreads its
 1,024 positions over its eight permutation macros so that eight consecutive
 positions can be read in one cycle for the output stream.
 
-============================== ============================= ============================ =====================
-Item                           Slice                         Macro                        Word
-============================== ============================= ============================ =====================
-key of row ``r``               ``h[1:0]``, ``h = r[3:0] ^ r[11:8]``  key bank ``h[3:2]``   ``r[11:4]``
-position ``p``                 ``p[11:10]``                  permutation macro ``p[2:0]`` ``{buffer, p[9:3]}``
-lane that owns ``p``           lane ``p[11:9]`` (slice ``p[11:10]``, lane ``p[9]``)
-staging word of row ``r``      top                           staging macro ``r[3]``,      ``r[11:4]``
-                                                             key slot ``r[2:0]``
-counter of bucket ``d``        the lane's                    counter macro                ``d[7:2]``, field ``d[1:0]``
-============================== ============================= ============================ =====================
+The macro number of a position is hashed in the same spirit. In the digit-1
+scatter of an identifier column the eight lanes run in lockstep, and lane
+``l`` writes row ``32l + j + 256k`` to position ``256k + 32l + j``. Taken
+from ``p[2:0]`` alone, all eight writes of a cycle would land in macro
+``j[2:0]`` of one slice, and the hub would retire one write per cycle instead
+of eight. XOR-ing in ``p[7:5]`` sends lane ``l`` to macro ``j[2:0] ^ l``
+instead. The eight positions of an output beat share ``p[9:3]``, so they still
+fall in eight different macros, and the slice restores their order before
+``kb_rdata``.
+
+========================== ====================================== ====================================== ============================
+Item                       Slice                                  Macro                                  Word
+========================== ====================================== ====================================== ============================
+key of row ``r``           ``h[1:0]``, ``h = r[3:0] ^ r[11:8]``   key bank ``h[3:2]``                    ``r[11:4]``
+position ``p``             ``p[11:10]``                           permutation macro ``p[2:0] ^ p[7:5]``  ``{buffer, p[9:3]}``
+lane that owns ``p``       lane ``p[11:9]``
+                           (slice ``p[11:10]``, lane ``p[9]``)
+staging word of row ``r``  top                                    staging macro ``r[3]``,                ``r[11:4]``
+                                                                  key slot ``r[2:0]``
+counter of bucket ``d``    the lane's                             counter macro                          ``d[7:2]``, field ``d[1:0]``
+========================== ====================================== ====================================== ============================
 
 For example row 0x9A7 has ``h = 0x7 ^ 0x9 = 0xE``, so its key lies in slice 2,
-bank 3, word 0x9A. Position 0x9A7 belongs to lane 4 (slice 2, lane 0) and lies
-in permutation macro 7 of slice 2, at word 0x34 of the buffer.
+bank 3, word 0x9A. Position 0x9A7 belongs to lane 4 (slice 2, lane 0). Its
+``p[7:5]`` is 5, which puts it in permutation macro ``7 ^ 5 = 2`` of slice 2,
+at word 0x34 of the buffer.
 
 The permutation is double-buffered inside each permutation macro. The low 128
 words hold buffer 0 and the high 128 words buffer 1. A digit pass reads one

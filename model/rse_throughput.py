@@ -62,7 +62,7 @@ def bank_of(row):
 
 
 def perm_macro_of(position):
-    return ((position >> 10) & 3) * 8 + (position & 7)
+    return ((position >> 10) & 3) * 8 + ((position ^ (position >> 5)) & 7)
 
 
 class RoundRobin:
@@ -301,8 +301,9 @@ def format_report(columns, seed):
         "",
         "One 32-bit column of 4,096 rows from a random permutation, seed %d." % seed,
         "The identifier column (key = row) runs at INFLIGHT 32 as the second",
-        "column of a batch whose first column held random keys. Rows per cycle",
-        "is the mean over the count and scatter sweeps, peak 8.",
+        "column of a batch whose first column held random keys, and identifier",
+        "x2 as the second of two identifier columns. Rows per cycle is the mean",
+        "over the count and scatter sweeps, peak 8.",
     ]
     return "\n".join(lines) + "\n"
 
@@ -329,6 +330,10 @@ def main(argv=None):
         after_first = stable_pass(after_first, first, digit)
     identifier = list(range(ROWS))
     columns.append(("identifier", run_column(after_first, identifier, 32)))
+
+    # After an identifier column the permutation is the identity again, and
+    # the eight lanes scatter digit 1 in lockstep.
+    columns.append(("identifier x2", run_column(list(range(ROWS)), identifier, 32)))
 
     report = format_report(columns, args.seed)
     sys.stdout.write(report)

@@ -151,7 +151,8 @@ module rse_hub (
 
   // Scatter queues
   // An entry keeps the word p[9:3] and the row. The macro number
-  // {p[11:10], p[2:0]} becomes the head's one-hot request.
+  // {p[11:10], p[2:0] ^ p[7:5]} becomes the head's one-hot request. The XOR
+  // spreads lanes that scatter a sorted column in lockstep over eight macros.
   wire [7:0]   scatter_valid;
   wire [151:0] scatter_data;
   wire [255:0] scatter_macro;
@@ -160,7 +161,7 @@ module rse_hub (
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_scatter
       wire [11:0] position = sct_pos[12*lane +: 12];
-      wire [4:0]  target   = {position[11:10], position[2:0]};
+      wire [4:0]  target   = {position[11:10], position[2:0] ^ position[7:5]};
 
       wire [31:0] lane_grant;
       for (macro = 0; macro < 32; macro = macro + 1) begin : g_grant

@@ -64,9 +64,11 @@ module rse_position_reader #(
     end
 
     // permutation read requests
+    // The macro of position p is p[2:0] ^ p[7:5], the same hash the hub
+    // uses for scatter writes.
     wire       take_read = take & ~identity;
     wire       head_moves = ~read_valid | read_grant;
-    wire [2:0] take_macro = index[2:0];
+    wire [2:0] take_macro = index[2:0] ^ index[7:5];
     wire [7:0] take_word = {read_buffer, LANE, index[8:3]};
 
     always @(posedge clk) begin

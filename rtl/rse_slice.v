@@ -1,8 +1,10 @@
 // Sort slice: a quarter of the rows, with two lanes, four key banks, eight
 // permutation macros and the lanes' counter macros. Every port is registered
 // at the slice edge. Reads on kb_, cnt_ and out_ share the kb_rdata register,
-// which is loaded straight from the macro outputs so that each read answers
-// three cycles after it was presented.
+// which is loaded from the macro outputs in the same cycle so that each read
+// answers three cycles after it was presented. Position p sits in macro
+// p[2:0] ^ p[7:5], so a readout passes three swap stages that put the eight
+// positions of the beat back in order on the way to that register.
 module rse_slice #(
     parameter INFLIGHT = 32
 ) (
@@ -292,6 +294,28 @@ module rse_slice #(
 
     assign lane_return_row = {lane1_row, lane0_row};
 
+    // readout order
+    // Macro m holds position 8k + (m ^ p[7:5]), and p[7:5] is out_addr[4:2].
+    // The swap select is registered with the macro read so that it lines up
+    // with the data.
+    reg  [2:0]  readout_swap;
+    wire [95:0] swap_pairs;
+    wire [95:0] swap_quads;
+    wire [95:0] readout_beat;
+
+    always @(posedge clk) begin
+        readout_swap <= out_addr_q[4:2];
+    end
+
+    genvar i;
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : swap
+            assign swap_pairs[12*i+:12] = readout_swap[0] ? readout_row[12*(i^1)+:12] : readout_row[12*i+:12];
+            assign swap_quads[12*i+:12] = readout_swap[1] ? swap_pairs[12*(i^2)+:12] : swap_pairs[12*i+:12];
+            assign readout_beat[12*i+:12] = readout_swap[2] ? swap_quads[12*(i^4)+:12] : swap_quads[12*i+:12];
+        end
+    endgenerate
+
     // shared read data
     reg read_pending;
     reg phase_prefix;
@@ -317,7 +341,7 @@ module rse_slice #(
                 kb_rdata <= counter_data;
             end
             else if (phase_output) begin
-                kb_rdata <= {32'b0, readout_row};
+                kb_rdata <= {32'b0, readout_beat};
             end
             else begin
                 kb_rdata <= bank_data;

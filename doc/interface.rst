@@ -221,7 +221,9 @@ before the APB side saw the core's reset are lost, like those in the queue. The
 APB side sees the reset within four ``pclk`` cycles of its start, sets
 ``CORE_RESET`` (so the bit is also set after power-up), lowers ``READY``,
 clears its copy of the core's state, and refuses every COMMAND write until the
-core has left reset and both sides have agreed on an empty queue. ``READY``
+core has left reset and both sides have agreed on an empty queue. A COMMAND
+write that is already in wait states when ``READY`` falls ends with OKAY, and
+its command is lost like the one in the mailbox. ``READY``
 then rises, with ``FREE`` at 4. The bucket counters and the permutation need
 no clearing: every count starts from cleared counters, and every batch from the
 identity.

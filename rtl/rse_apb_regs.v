@@ -7,7 +7,9 @@ module rse_apb_regs (
   input         pclk,
   input         preset,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input         apb_psel,
   input         apb_penable,
   input         apb_pwrite,
@@ -32,10 +34,11 @@ module rse_apb_regs (
   input  [47:0] status_word
 );
 
-  localparam [11:0] COMMAND_ADDRESS = 12'h000;
-  localparam [11:0] STATUS_ADDRESS = 12'h004;
-  localparam [11:0] ERRORS_ADDRESS = 12'h008;
-  localparam [11:0] CYCLES_ADDRESS = 12'h00C;
+  // Word addresses, apb_paddr[11:2]
+  localparam [9:0] COMMAND_ADDRESS = 10'h000;
+  localparam [9:0] STATUS_ADDRESS = 10'h001;
+  localparam [9:0] ERRORS_ADDRESS = 10'h002;
+  localparam [9:0] CYCLES_ADDRESS = 10'h003;
 
   wire acknowledge_sync;
   wire core_saw_apb_reset_sync;
@@ -93,21 +96,27 @@ module rse_apb_regs (
   wire quiet = ~reset_pending & ~core_saw_apb_reset_sync & ~core_reset_pending_sync & ~saw_core_reset;
 
   // APB access
+  wire [9:0] word_address = apb_paddr[11:2];
   wire setup = apb_psel & ~apb_penable;
   wire waiting = apb_psel & apb_penable & ~pready_reg;
   wire access = apb_psel & apb_penable & pready_reg;
-  wire command_request = (setup | waiting) & apb_pwrite & (apb_paddr == COMMAND_ADDRESS);
+  wire command_write = apb_pwrite & (word_address == COMMAND_ADDRESS);
+  wire command_request = (setup | waiting) & command_write;
   wire mailbox_busy = toggle != acknowledge_sync;
-  wire refuse_blocked = command_request & ~ready;
-  wire refuse_full = command_request & ready & (free == 3'd0);
-  wire command_accept = command_request & ready & (free != 3'd0);
+
+  // Writes are refused only in the setup phase, because a refusal takes no
+  // wait states. A waiting write that loses READY to a core reset ends with
+  // OKAY and is dropped, like the command already in the mailbox.
+  wire refuse_blocked = setup & command_write & ~ready;
+  wire refuse_full = setup & command_write & ready & (free == 3'd0);
+  wire command_accept = ((setup & (free != 3'd0)) | waiting) & command_write & ready;
   wire command_take = command_accept & ~mailbox_busy;
   wire command_wait = command_accept & mailbox_busy;
 
   reg [31:0] read_value;
 
   always @(*) begin
-    case (apb_paddr)
+    case (word_address)
       STATUS_ADDRESS: read_value = {13'd0, copy_queued, 7'd0, copy_stream, copy_discard, copy_batch, copy_busy, ready, 1'b0, free};
       ERRORS_ADDRESS: read_value = {21'd0, errors[10:8], 3'd0, errors[4:0]};
       CYCLES_ADDRESS: read_value = {12'd0, copy_cycles};
@@ -161,8 +170,10 @@ module rse_apb_regs (
     end
   end
 
+  // The copy is cleared when we see a core reset and kept through our own,
+  // because a reset of pclk alone leaves the core's state as it was.
   always @(posedge pclk) begin
-    if (preset) begin
+    if (core_reset_pending_sync) begin
       copy <= 13'd0;
       copy_cycles <= 20'd0;
     end else if (capture) begin
@@ -210,7 +221,7 @@ module rse_apb_regs (
   end
 
   wire [10:0] error_set = {refuse_blocked, core_reset_pending_sync, refuse_full, 3'd0, core_events & {5{capture & ready}}};
-  wire [10:0] error_clear = (access & apb_pwrite & (apb_paddr == ERRORS_ADDRESS)) ? apb_pwdata[10:0] : 11'd0;
+  wire [10:0] error_clear = (access & apb_pwrite & (word_address == ERRORS_ADDRESS)) ? apb_pwdata[10:0] : 11'd0;
 
   // An event in the cycle of a clearing write wins
   always @(posedge pclk) begin

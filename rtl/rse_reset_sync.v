@@ -5,24 +5,18 @@ module rse_reset_sync (
   output reset
 );
 
-  reg       first_stage;
-  reg       second_stage;
-  reg [1:0] history;
-  reg       reset_out;
+  reg first_stage;
+  reg second_stage;
 
   // The kit's scan flops have no asynchronous reset, so the pin is sampled
   // like any other input and the clock must run while it is low.
   always @(posedge clk) begin
     first_stage <= arst_n;
     second_stage <= first_stage;
-    history <= {history[0], second_stage};
   end
 
-  // Held for three cycles after a single low sample
-  always @(posedge clk) begin
-    reset_out <= ~(second_stage & history[0] & history[1]);
-  end
-
-  assign reset = reset_out;
+  // The second stage drives the reset without a further register, so the
+  // domain enters and leaves reset at the third edge after the pin changes.
+  assign reset = ~second_stage;
 
 endmodule

@@ -21,7 +21,7 @@ mutants:
 	signoff run signoff/rse_engine.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_rse_engine
 
 # Early sign-off of constraints and taps on each level's placed database
-early: slice_report engine_place
+early: slice_report slice_abstract engine_place
 	signoff run signoff/rse_slice.toml -j $(JOBS) --early build/rse_slice/repair/repair.def --out build/signoff/early_rse_slice
 	signoff run signoff/rse_engine.toml -j $(JOBS) --early build/rse_engine/repair/repair.def --out build/signoff/early_rse_engine
 

@@ -6,7 +6,7 @@
 // p[2:0] ^ p[7:5], so a readout passes three swap stages that put the eight
 // positions of the beat back in order on the way to that register.
 module rse_slice #(
-    parameter INFLIGHT = 32
+    parameter INFLIGHT = 48
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,0 +1,47 @@
+Runs
+====
+
+Every layout and sign-off run that decided something is listed here, with the
+commit it ran on. Timing is at SS (0.63 V, 100 C) with 5% OCV, the 10% derate
+on the SRAM macros and 30 ps setup uncertainty. Every figure that rests on the
+kit's typical-only SRAM views is an estimate. Until the clock trees are built,
+clocks are ideal and hold is not repaired, so the hold column shows what the
+clock tree stage will have to mend. Cells exclude taps and fill.
+
+Table of runs
+-------------
+
+======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
+Run      Commit  Level        Stage              WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC       Util.   Cells
+======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
+P1-16    ebc10a0 rse_slice    placement repair   +211.7    0         -8.6      not run  not run   52.5%   9,325
+P1-32    ebc10a0 rse_slice    placement repair   +199.7    0         -8.5      not run  not run   52.1%   12,079
+P1-40    ebc10a0 rse_slice    placement repair   +135.3    0         -8.5      not run  not run   51.9%   13,346
+P1-48    ebc10a0 rse_slice    placement repair   +134.8    0         -7.9      not run  not run   51.7%   14,547
+P1-top   ebc10a0 rse_engine   placement repair   +85.8     0         -5.6      not run  not run   73.5%   55,842 (top)
+P2       9106fa4 rse_slice    placement repair   +134.8    0         -7.9      not run  not run   51.7%   14,547
+P2       9106fa4 rse_engine   placement repair   +66.6     0         -5.7      not run  not run   74.1%   55,647 (113,835 in all)
+======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
+
+P1 was run with ``INFLIGHT`` set by hand to each value, on otherwise unchanged
+sources. The engine's utilization counts the slices and macros as blocked
+area, and the band between the slices and the south edge is 23.9% full.
+
+=========== ======= ============ ================================================ =====================================
+Run         Commit  Level        Checks                                           Result
+=========== ======= ============ ================================================ =====================================
+B1          9106fa4 rse_engine   bench (ten runs, ``INFLIGHT`` 48)                pass; column cycles 6,421;
+                                                                                  identifier column 5,935
+B1          b401007 rse_engine   bench (ten runs, ``INFLIGHT`` 32)                pass; column cycles 6,421
+M1          ebc10a0 rse_slice    lock, design, bench, mutants                     pass; 5 survivors
+M1          ebc10a0 rse_engine   lock, design, bench, mutants                     pass; 3 survivors
+E1          ebc10a0 rse_slice    early sign-off on the placed DEF                 PARTIAL, nothing failed
+E1          ebc10a0 rse_engine   early sign-off on the placed DEF                 PARTIAL, nothing failed
+=========== ======= ============ ================================================ =====================================
+
+Records
+-------
+
+- First bench runs: the reset faults and the sorted-column scatter.
+- In-flight depth and cell counts: the choice of ``INFLIGHT``.
+- First placement of both levels.

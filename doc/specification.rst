@@ -237,34 +237,61 @@ during the sweeps, counter reads during the prefix phase, and permutation reads
 during the output stream. They share the 128-bit ``kb_rdata`` bus, selected by
 the phase. The prefix sum's offsets likewise reuse ``kb_wdata``, which carries
 the copy's keys at other times. This takes 224 pins off each slice edge, which
-leaves about 660 signal pins on its 94 um south edge.
+leaves 672 signal pins on its 94 um south edge.
 
 Cycle budget
 ------------
 
 The budget below is for a 32-bit column of 4,096 rows on a random permutation.
 With in-order grants and random rows, eight lanes into 16 banks reach about
-three quarters of the peak of eight rows per cycle.
+three quarters of the peak of eight rows per cycle. The middle column is the
+project's throughput model (seed 1), and the last the testbench's measurement.
 
-========================================================== ===============
-Phase                                                      Cycles
-========================================================== ===============
-copy, with the first counter clear                         256
-count sweep, 512 rows a lane, with the drain               about 680
-prefix                                                     about 76
-scatter sweep, with the drain                              about 700
-counter clear before each later digit                      64
-column total, four digits                                  about 6,300
-========================================================== ===============
+=============================================== ============== ==============
+Phase                                           Model          Bench
+=============================================== ============== ==============
+copy, with the first counter clear              260
+count sweep, 512 rows a lane, with the drain    673 to 683
+prefix                                          74
+scatter sweep, with the drain                   699 to 727
+counter clear before each later digit           68
+column total, four digits                       6,359          6,421
+=============================================== ============== ==============
 
-The target is 7,500 cycles at ``INFLIGHT`` 32. The figure
-``FIGURE column_cycles`` is measured by the testbench's workload run at the
-ports: a batch of four random 32-bit columns of 4,096 rows, with the column
-source always offering data, gives the largest interval between the first
-accepted beats of consecutive columns, leaving out the interval between the
-first two (the first column is loaded while the engine is idle). The target
-scales with ``INFLIGHT`` by the measured column time at the chosen depth over
-the time at 32.
+The figure ``FIGURE column_cycles`` is measured by the testbench's workload run
+at the ports: a batch of four random 32-bit columns of 4,096 rows, with the
+column source always offering data, gives the largest interval between the
+first accepted beats of consecutive columns, leaving out the interval between
+the first two (the first column is loaded while the engine is idle).
+
+The target is 7,500 cycles at ``INFLIGHT`` 32, scaled by the measured column
+time at the chosen depth over the time at 32. ``INFLIGHT`` hardly matters to
+the rate, because each lane's 8 request credits hold it to about 18 gathers in
+flight, and the bench measures 6,421 cycles at both 32 and 48. The target
+therefore stays at 7,500. ``INFLIGHT`` is set to 48, the depth within 16 to 48
+that brings the placed engine nearest 112,000 cells.
+
+Sizes
+-----
+
+================================= =================== =====================
+Figure                            Slice               Engine
+================================= =================== =====================
+cells at synthesis                12,658              40,280 at the top
+cells placed                      14,547              113,835 in all
+outline                           94.0 x 166.9 um     458.5 x 229.2 um
+signal pins                       672 on the south    390
+                                  edge (M5)
+================================= =================== =====================
+
+The split differs from the plan's 24,000 cells a slice and 16,000 at the top.
+The slice is smaller because its in-flight buffer needs no per-entry flags.
+The top is larger because the hub's queues, arbiters and return steering take
+about 24,000 cells, and placement adds about 15,000 buffers on the band's long
+nets. The slice pins use 672 of the 963 M5 tracks that its south edge offers at
+two pitches. The slice's height follows its synthesized area, with 40% added
+for scan, hold buffers, repair, the clock tree and taps, and is fixed at RTL
+freeze.
 
 Memories
 --------

@@ -26,6 +26,16 @@ module rse_hub (
   output         idle
 );
 
+  // Checks armed by the first reset
+  // A random power-up state is no state of the hub, so the assertions wait until
+  // reset has acted once. The flag drives nothing and synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   genvar lane;
   genvar bank;
   genvar slice;
@@ -63,7 +73,7 @@ module rse_hub (
         .credit       (req_credit[lane])
       );
 
-      lane_granted_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      lane_granted_once: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         (lane_grant & (lane_grant - 16'd1)) == 16'd0);
     end
   endgenerate
@@ -184,7 +194,7 @@ module rse_hub (
         .credit       (sct_credit[lane])
       );
 
-      lane_scattered_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      lane_scattered_once: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         (lane_grant & (lane_grant - 32'd1)) == 32'd0);
     end
   endgenerate

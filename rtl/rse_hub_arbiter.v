@@ -15,6 +15,16 @@ module rse_hub_arbiter #(
   output reg [PAYLOAD_WIDTH-1:0]   granted_payload
 );
 
+  // Checks armed by the first reset
+  // A random power-up state is no state of the hub, so the assertions wait until
+  // reset has acted once. The flag drives nothing and synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   reg  [7:0] priority_mask;
 
   // First set bit, masked and unmasked
@@ -72,10 +82,10 @@ module rse_hub_arbiter #(
   end
 
   // Checks
-  one_grant: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_grant: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     ((grant & (grant - 8'd1)) == 8'd0) && ((grant & ~request) == 8'd0) && ((|request) == (|grant)));
 
-  sole_request_granted: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  sole_request_granted: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     ((request & (request - 8'd1)) == 8'd0) |-> (grant == request));
 
 endmodule

@@ -19,6 +19,16 @@ module rse_hub_queue #(
   output reg                       credit
 );
 
+  // Checks armed by the first reset
+  // A random power-up state is no state of the hub, so the assertions wait until
+  // reset has acted once. The flag drives nothing and synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   localparam RING    = 7;
   localparam TARGETS = 1 << INDEX_WIDTH;
 
@@ -136,10 +146,10 @@ module rse_hub_queue #(
   assign head_valid   = valid;
 
   // Checks
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(write && valid && (ring_count == 3'd7) && !pop));
 
-  pop_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pop_needs_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !(pop && !valid));
 
 endmodule

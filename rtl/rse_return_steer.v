@@ -14,6 +14,16 @@ module rse_return_steer (
   output             busy
 );
 
+  // Checks armed by the first reset
+  // A random power-up state is no state of the hub, so the assertions wait until
+  // reset has acted once. The flag drives nothing and synthesis removes it.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   // Tag delay line
   reg [3:0]  tag_valid [1:3];
   reg [11:0] tag_lane  [1:3];
@@ -67,7 +77,7 @@ module rse_return_steer (
         steer_key[32*lane +: 32] <= key;
       end
 
-      single_tag: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      single_tag: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         (match[lane] & (match[lane] - 4'd1)) == 4'd0);
     end
   endgenerate

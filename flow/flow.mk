@@ -3,13 +3,17 @@
 
 include tools/tools.mk
 
-SLICE_BUILD := build/rse_slice
+# Build roots, which a second worker can move aside (make SLICE_BUILD=build/be/rse_slice ...)
+SLICE_BUILD ?= build/rse_slice
+ENGINE_BUILD ?= build/rse_engine
+export SLICE_BUILD ENGINE_BUILD
+
 SLICE_SDC := constraints/rse_slice.func.sdc
 PYTHON ?= python3
 SLICE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rse_slice.json"))["files"]))')
 SLICE_COMMON := flow/slice/libraries.tcl $(SLICE_SDC)
 
-.PHONY: engine_synth engine_floorplan engine_place pictures slice_flow slice_abstract slice_equivalence slice_synth slice_floorplan slice_taps slice_pdn slice_scan slice_place slice_repair slice_report check_floorplan FORCE
+.PHONY: engine_synth engine_floorplan engine_place engine_route engine_final engine_gds engine_check_scan signoff pictures slice_flow slice_abstract slice_equivalence slice_synth slice_floorplan slice_taps slice_pdn slice_scan slice_place slice_stitch slice_repair slice_cts slice_grt slice_route slice_final slice_gds slice_check_scan slice_report check_floorplan FORCE
 
 # $(call update_stamp,STAMP,FILES): rewrites the stamp only when the checksums differ
 define update_stamp
@@ -45,7 +49,44 @@ $(eval $(call layout_stage,taps,$(SLICE_BUILD)/floorplan/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(SLICE_BUILD)/taps/taps.odb))
 $(eval $(call layout_stage,scan,$(SLICE_BUILD)/pdn/pdn.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,place,$(SLICE_BUILD)/scan/scan.odb))
-$(eval $(call layout_stage,repair,$(SLICE_BUILD)/place/place.odb))
+$(eval $(call layout_stage,stitch,$(SLICE_BUILD)/place/place.odb flow/scan_stitch.tcl))
+$(eval $(call layout_stage,repair,$(SLICE_BUILD)/stitch/stitch.odb))
+$(eval $(call layout_stage,cts,$(SLICE_BUILD)/repair/repair.odb flow/clock_tree.tcl))
+$(eval $(call layout_stage,grt,$(SLICE_BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,route,$(SLICE_BUILD)/grt/grt.odb))
+$(eval $(call layout_stage,final,$(SLICE_BUILD)/route/route.odb))
+
+# GDS of the final layout, merged by KLayout from the DEF and the cells' own layouts
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# $(call merge_gds,DEF,TOP,LEFS,GDS,OUT)
+# The SRAMs have no layout in the kit, so their cells may stay empty.
+define merge_gds
+mkdir -p $(dir $(5))
+$(PYTHON_EXE) flow/gds_merge.py --def $(1) --top $(2) --tech $(KIT)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(3)) $(addprefix --gds ,$(4)) --allow-empty 'fake.*' --out $(5) > $(5:.gds=.log) 2>&1 \
+	|| { tail -5 $(5:.gds=.log); exit 1; }
+endef
+
+SLICE_LEFS := $(KIT_LEFS) $(KIT)/lef/fakeram7_256x32.lef $(KIT)/lef/fakeregfile_64x64.lef
+
+$(SLICE_BUILD)/gds/inputs.sha256: $(SLICE_BUILD)/final/final.odb flow/gds_merge.py FORCE
+	$(call update_stamp,$@,$(SLICE_BUILD)/final/final.def flow/gds_merge.py)
+
+$(SLICE_BUILD)/gds/rse_slice.gds: $(SLICE_BUILD)/gds/inputs.sha256
+	$(call merge_gds,$(SLICE_BUILD)/final/final.def,rse_slice,$(SLICE_LEFS),$(KIT_GDS),$@)
+
+slice_gds: $(SLICE_BUILD)/gds/rse_slice.gds
+
+# Scan chains traced on the final database
+slice_check_scan: export CHECK_DATABASE = $(SLICE_BUILD)/final/final.odb
+slice_check_scan: export CHECK_LEFS = $(KIT)/lef/fakeram7_256x32.lef $(KIT)/lef/fakeregfile_64x64.lef
+slice_check_scan: export CHECK_CHAINS = 0 1 2 3
+slice_check_scan: $(SLICE_BUILD)/final/final.odb
+	$(call run_layout,scripts/check_scan.tcl,$(SLICE_BUILD)/final/check_scan.log)
 
 # Placed timing and checks
 $(SLICE_BUILD)/report/inputs.sha256: flow/slice/report.tcl $(SLICE_COMMON) $(SLICE_BUILD)/repair/repair.odb FORCE
@@ -64,8 +105,8 @@ SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
 # Sign-off reads a typical view of every macro as well.
 SLICE_VIEWS := $(SLICE_ABSTRACT)/rse_slice.lef $(foreach corner,ss tt ff,$(SLICE_ABSTRACT)/rse_slice_$(corner).lib)
 
-$(SLICE_ABSTRACT)/inputs.sha256: flow/slice/abstract.tcl flow/slice/timing_view.tcl $(SLICE_COMMON) $(SLICE_BUILD)/repair/repair.odb FORCE
-	$(call update_stamp,$@,flow/slice/abstract.tcl flow/slice/timing_view.tcl $(SLICE_COMMON) $(SLICE_BUILD)/repair/repair.odb)
+$(SLICE_ABSTRACT)/inputs.sha256: flow/slice/abstract.tcl flow/slice/timing_view.tcl $(SLICE_COMMON) $(SLICE_BUILD)/final/final.odb FORCE
+	$(call update_stamp,$@,flow/slice/abstract.tcl flow/slice/timing_view.tcl $(SLICE_COMMON) $(SLICE_BUILD)/final/final.odb)
 
 $(SLICE_ABSTRACT)/rse_slice.lef: $(SLICE_ABSTRACT)/inputs.sha256
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_ABSTRACT)/abstract.log)
@@ -93,7 +134,6 @@ slice_flow: check_floorplan slice_equivalence
 # The slices enter as black boxes, timed by the placed slice's SS view and placed from its LEF.
 # The return steering and the output stage keep their boundaries, because the floorplan fences them.
 
-ENGINE_BUILD := build/rse_engine
 ENGINE_SDC := constraints/rse_engine.func.sdc
 ENGINE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -106,8 +146,9 @@ $(ENGINE_BUILD)/synth/rse_engine.v: $(ENGINE_BUILD)/synth/inputs.sha256
 
 engine_synth: $(ENGINE_BUILD)/synth/rse_engine.v
 
-# Layout stages; the slice's LEF and SS view enter every one
-ENGINE_COMMON := flow/engine/libraries.tcl $(ENGINE_SDC) $(SLICE_ABSTRACT)/rse_slice.lef $(SLICE_ABSTRACT)/rse_slice_ss.lib
+# Layout stages; the slice's LEF and its SS and FF views enter every one
+ENGINE_COMMON := flow/engine/libraries.tcl $(ENGINE_SDC) $(SLICE_ABSTRACT)/rse_slice.lef $(SLICE_ABSTRACT)/rse_slice_ss.lib \
+	$(SLICE_ABSTRACT)/rse_slice_ff.lib
 
 # $(call engine_stage,STAGE,INPUTS)
 define engine_stage
@@ -123,7 +164,12 @@ $(eval $(call engine_stage,taps,$(ENGINE_BUILD)/floorplan/floorplan.odb))
 $(eval $(call engine_stage,pdn,$(ENGINE_BUILD)/taps/taps.odb))
 $(eval $(call engine_stage,scan,$(ENGINE_BUILD)/pdn/pdn.odb flow/scan_swap.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/scan/scan.odb))
-$(eval $(call engine_stage,repair,$(ENGINE_BUILD)/place/place.odb))
+$(eval $(call engine_stage,stitch,$(ENGINE_BUILD)/place/place.odb flow/scan_stitch.tcl))
+$(eval $(call engine_stage,repair,$(ENGINE_BUILD)/stitch/stitch.odb))
+$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/repair/repair.odb flow/clock_tree.tcl))
+$(eval $(call engine_stage,grt,$(ENGINE_BUILD)/cts/cts.odb))
+$(eval $(call engine_stage,route,$(ENGINE_BUILD)/grt/grt.odb))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route/route.odb))
 
 # Placed timing and counts
 $(ENGINE_BUILD)/report/inputs.sha256: flow/engine/report.tcl $(ENGINE_COMMON) $(ENGINE_BUILD)/repair/repair.odb $(SLICE_BUILD)/report/summary.rpt FORCE
@@ -147,5 +193,34 @@ pictures: $(SLICE_BUILD)/report/place.png $(ENGINE_BUILD)/report/place.png
 
 engine_floorplan: $(ENGINE_BUILD)/floorplan/floorplan.odb
 engine_place: $(ENGINE_BUILD)/report/summary.rpt
+engine_route: $(ENGINE_BUILD)/route/route.odb
+engine_final: $(ENGINE_BUILD)/final/final.odb
+
+engine_check_scan: export CHECK_DATABASE = $(ENGINE_BUILD)/final/final.odb
+engine_check_scan: export CHECK_LEFS = $(KIT)/lef/fakeram7_256x256.lef $(SLICE_ABSTRACT)/rse_slice.lef
+engine_check_scan: export CHECK_CHAINS = 16 17 18 19 20
+engine_check_scan: $(ENGINE_BUILD)/final/final.odb
+	$(call run_layout,scripts/check_scan.tcl,$(ENGINE_BUILD)/final/check_scan.log)
+
+# Engine GDS, with each slice's own GDS in place of its abstract
+ENGINE_LEFS := $(KIT_LEFS) $(KIT)/lef/fakeram7_256x256.lef $(SLICE_ABSTRACT)/rse_slice.lef
+ENGINE_GDS := $(KIT_GDS) $(SLICE_BUILD)/gds/rse_slice.gds
+
+$(ENGINE_BUILD)/gds/inputs.sha256: $(ENGINE_BUILD)/final/final.odb $(SLICE_BUILD)/gds/rse_slice.gds flow/gds_merge.py FORCE
+	$(call update_stamp,$@,$(ENGINE_BUILD)/final/final.def $(SLICE_BUILD)/gds/rse_slice.gds flow/gds_merge.py)
+
+$(ENGINE_BUILD)/gds/rse_engine.gds: $(ENGINE_BUILD)/gds/inputs.sha256
+	$(call merge_gds,$(ENGINE_BUILD)/final/final.def,rse_engine,$(ENGINE_LEFS),$(ENGINE_GDS),$@)
+
+engine_gds: $(ENGINE_BUILD)/gds/rse_engine.gds
+
+# Sign-off of both levels from RTL, one whole run at a time because each takes much memory
+JOBS ?= 8
+
+signoff:
+	$(MAKE) slice_gds slice_abstract
+	$(MAKE) engine_gds
+	signoff run signoff/rse_slice.toml -j $(JOBS) --out build/signoff/rse_slice
+	signoff run signoff/rse_engine.toml -j $(JOBS) --out build/signoff/rse_engine
 
 FORCE:

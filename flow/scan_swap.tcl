@@ -12,11 +12,19 @@ if {$scan_enable eq "NULL"} {
 # Until the chains are stitched after placement, each SI pin is tied to its own D net, so the
 # flop loads the same value whatever scan_en holds and stays equivalent to the RTL.
 # The kit's scan flops only have QN. Flops with a Q output get an inverter behind QN.
+# A level may keep some flops off scan altogether (scan_exclude, a regular expression on the name).
+if {![info exists scan_exclude]} { set scan_exclude {^$} }
+
 set swapped 0
 set inverted 0
+set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
+    if {[regexp {^DFF} $master_name] && [regexp $scan_exclude [string map {\\ {}} $name]]} {
+        incr kept
+        continue
+    }
     if {[string match DFFASR* $master_name]} {
         error "scan: $name ($master_name) has an asynchronous reset, and no scan flop of the kit has one"
     }
@@ -51,6 +59,6 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "scan: $swapped flops swapped for scan flops, $inverted of them with an inverter on QN"
+puts "scan: $swapped flops swapped for scan flops, $inverted of them with an inverter on QN, $kept kept off scan"
 
 global_connect

@@ -9,7 +9,9 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-set database build/rse_slice/repair/repair.odb
+set slice_build build/rse_slice
+if {[info exists env(SLICE_BUILD)]} { set slice_build $env(SLICE_BUILD) }
+set database $slice_build/repair/repair.odb
 if {[info exists env(CHECK_DATABASE)]} { set database $env(CHECK_DATABASE) }
 read_db $database
 

@@ -96,6 +96,16 @@ foreach slice $slices index {0 1 2 3} {
     set x [expr {[microns $x_dbu] + $slice_width + $slice_channel}]
 }
 
+# Channels between the slices
+# Left open, the channels fill with logic whose wires crowd the channel mouths at the top of the
+# band, where global routing overflowed. A soft blockage keeps global placement out of them and
+# still lets repair put a buffer there.
+foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+    set blockage [odb::dbBlockage_create $block [[$left getBBox] xMax] [to_dbu $band_top] \
+        [[$right getBBox] xMin] [to_dbu $core_top]]
+    $blockage setSoft
+}
+
 # Staging macros
 # Stacked down from the north edge at the west end, mirrored so that their pins face east. Their
 # origins sit on a 2.16 um grid, which puts the M4 pins on the M4 tracks and on the row grid.

@@ -4,7 +4,11 @@ set_thread_count 4
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set build build/rse_engine
-set slice_views build/rse_slice/abstract
+if {[info exists env(ENGINE_BUILD)]} { set build $env(ENGINE_BUILD) }
+set slice_build build/rse_slice
+if {[info exists env(SLICE_BUILD)]} { set slice_build $env(SLICE_BUILD) }
+set slice_views $slice_build/abstract
+set sdc_file constraints/rse_engine.func.sdc
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -12,23 +16,41 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $slice_views/rse_slice.lef
 
-# Slow corner, with the placed slice's SS view
+# Corners
+# SS alone up to placement repair, with the slice's SS view. From the clock tree on, a stage sets
+# lib_corners to {SS FF} before sourcing this file, and each corner takes the slice's view of its own.
+if {![info exists lib_corners]} { set lib_corners SS }
+set corner_names [lmap corner $lib_corners { string tolower $corner }]
+if {[llength $lib_corners] > 1} { define_corners {*}$corner_names }
+
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach lib_file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-        read_liberty $lib_file
+foreach corner $lib_corners corner_name $corner_names {
+    set corner_option {}
+    if {[llength $lib_corners] > 1} { set corner_option [list -corner $corner_name] }
+    # The kit ships two releases of some FF views; the first release of each group matches the SS views.
+    foreach vt {RVT LVT} {
+        set groups {}
+        foreach lib_file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+            set group [lindex [split [file tail $lib_file] _] 1]
+            if {[dict exists $groups $group]} continue
+            dict set groups $group $lib_file
+            read_liberty {*}$corner_option $lib_file
+        }
     }
+    read_liberty {*}$corner_option $lib_dir/fakeram7_256x256.lib
+    read_liberty {*}$corner_option $slice_views/rse_slice_$corner_name.lib
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $slice_views/rse_slice_ss.lib
 
 source $platform/setRC.tcl
 
 # Stage databases
-proc open_stage {stage} {
-    global build
+# Behind the tree the port budgets count from the registers' mean clock arrival, so a stage
+# names the parasitics (a command) that should stand before the constraints are read.
+proc open_stage {stage {parasitics {}}} {
+    global build sdc_file
     read_db $build/$stage/$stage.odb
-    read_sdc constraints/rse_engine.func.sdc
+    if {$parasitics ne ""} { uplevel #0 $parasitics }
+    read_sdc $sdc_file
 }
 
 proc save_stage {stage} {

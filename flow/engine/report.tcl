@@ -8,8 +8,6 @@ file mkdir $report_dir
 estimate_parasitics -placement
 
 # Constraint checks
-# The slices drive scan_out low until their chains are stitched, so their views carry no arc to it
-# and those 16 engine outputs are the only unconstrained endpoints allowed here.
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $report_dir/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $report_dir/unconstrained.rpt
 set setup_findings {}
@@ -17,7 +15,7 @@ foreach report_file {check_setup.rpt unconstrained.rpt} {
     set check_channel [open $report_dir/$report_file]
     foreach line [split [read $check_channel] "\n"] {
         if {[regexp {^Warning} $line] && $report_file eq "check_setup.rpt"} { lappend setup_findings $line }
-        if {[regexp {^\s+(\S+)$} $line -> endpoint] && ![regexp {^scan_out\[([0-9]|1[0-5])\]$} $endpoint]} {
+        if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
             lappend setup_findings "unconstrained endpoint $endpoint"
         }
     }
@@ -152,7 +150,7 @@ foreach inst [$block getInsts] {
 }
 
 set slice_cells 0
-set slice_summary [open build/rse_slice/report/summary.rpt]
+set slice_summary [open $slice_build/report/summary.rpt]
 foreach line [split [read $slice_summary] "\n"] {
     if {[lindex $line 0] eq "cells"} { set slice_cells [lindex $line 1] }
 }

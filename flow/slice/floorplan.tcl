@@ -58,12 +58,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # one vertical channel, so the macro pins reach the lanes below without crossing another macro.
 # Left stacks are mirrored (MY) to put their pins on the east side.
 set channel_width 6.0
+set m4_pitch 0.048
 set column_pitch [expr {$core_width / 4}]
 set core_left $die_margin
 set core_top [expr {$die_margin + $core_height}]
 
 proc place_in_column {inst column side top} {
-    global core_left column_pitch channel_width site_width row_height die_margin
+    global core_left column_pitch channel_width site_width m4_pitch
     set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDefUnits]
     set width [expr {[$master getWidth] / double($dbu)}]
@@ -77,7 +78,9 @@ proc place_in_column {inst column side top} {
         set orientation R0
     }
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-    set y [expr {$die_margin + floor(($top - $height - $die_margin) / $row_height) * $row_height}]
+    # The macro pins sit 12 nm above a multiple of the M4 pitch in the LEF, so an origin on that
+    # pitch puts every pin on an M4 track, which the router needs to reach it.
+    set y [expr {floor(($top - $height) / $m4_pitch) * $m4_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     return $y
@@ -112,6 +115,9 @@ foreach {left right} $permutation_macros {
 }
 
 # South tier: key banks in the outer columns, counters in the two middle columns next to the lanes
+# The tiers stand half a micron apart, because the macros' M4 rails along their edges would
+# otherwise break the M4 spacing rule.
+set tier_top [expr {$tier_top - 0.48}]
 place_in_column [lindex $key_banks 0] 0 left $tier_top
 place_in_column [lindex $key_banks 1] 0 right $tier_top
 place_in_column [lindex $counter_macros 0] 1 left $tier_top

@@ -10,11 +10,12 @@ set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid
 # The M6 straps are the slice's supply pins, where the engine's M7 straps land. Their pitch is
-# 32 rows and the M5 pitch 16 rows, so every strap pair sits at the same place in each copy.
+# 32 rows and the M5 pitch 8 rows, so every strap pair sits at the same place in each copy.
+# At 16 rows the M5 straps left 1.56% of drop at the counter macros, over the slice's 1.5%.
 define_pdn_grid -name slice -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.096 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.128 -pitch 8.64 -offset 1.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

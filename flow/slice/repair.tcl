@@ -1,7 +1,12 @@
 # Placement repair
 
 source flow/slice/libraries.tcl
-open_stage place
+open_stage stitch
+
+# Port buffers
+# Some ports meet logic before their first register, and every port that switches gets a buffer
+# of its own at the edge, so that the outside sees one known load.
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 

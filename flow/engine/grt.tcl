@@ -1,0 +1,32 @@
+# Global route, with repair on its parasitics
+
+set lib_corners {SS FF}
+set ::clock_tree_built 1
+source flow/engine/libraries.tcl
+open_stage cts {estimate_parasitics -placement}
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set report_dir $build/grt
+file mkdir $report_dir
+
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -verbose -congestion_report_file $report_dir/congestion.rpt
+
+# Repair on global routes
+# Timing alone: repair_design here buffered some 30,000 nets whose global routes cross the
+# slices on M7, and the incremental route then overflowed around the hub.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin 15 -max_utilization 85
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+check_placement
+
+estimate_parasitics -global_routing
+foreach corner $corner_names {
+    report_checks -corner $corner -path_delay max -digits 1 > $report_dir/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -digits 1 > $report_dir/hold_$corner.rpt
+}
+
+save_stage grt

@@ -1,0 +1,27 @@
+# Clock tree, then setup and hold repair at SS and FF
+
+set lib_corners {SS FF}
+source flow/slice/libraries.tcl
+open_stage repair
+source flow/clock_tree.tcl
+
+# Repair at both corners
+# scan_en is left free here, so the shift paths between neighbouring flops get hold repair as well.
+# The SRAM inputs carry a 50 ps hold check of their own, which the repair meets like any other.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set max_utilization 70
+repair_design -max_utilization $max_utilization
+repair_timing -setup -hold -hold_margin 15 -max_utilization $max_utilization
+detailed_placement
+check_placement
+
+set report_dir $build/cts
+file mkdir $report_dir
+report_clock_skew > $report_dir/skew.rpt
+foreach corner $corner_names {
+    report_checks -corner $corner -path_delay max -digits 1 > $report_dir/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -digits 1 > $report_dir/hold_$corner.rpt
+}
+
+save_stage cts

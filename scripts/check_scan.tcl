@@ -1,0 +1,79 @@
+# Traces every scan chain of a routed level from scan_in to scan_out
+
+set_thread_count 4
+
+set platform $env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef_file $env(CHECK_LEFS) { read_lef $lef_file }
+read_db $env(CHECK_DATABASE)
+
+set block [ord::get_db_block]
+set chains $env(CHECK_CHAINS)
+set faults {}
+
+# Loads reached from a net through buffers and inverters: {iterm_or_port inversions}
+proc reached {net inversions} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            set step [string match INV* $master_name]
+            set found [concat $found [reached $output [expr {$inversions + $step}]]]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list $iterm $inversions]
+        }
+    }
+    return $found
+}
+
+set visited 0
+foreach chain $chains {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set inversions 0
+    set length 0
+    while {1} {
+        set next [reached $net $inversions]
+        if {[llength $next] != 1} {
+            lappend faults "chain $chain: [llength $next] scan loads after $length flops on [$net getName]"
+            break
+        }
+        lassign [lindex $next 0] load inversions
+        if {[string match *dbBTerm* $load]} {
+            if {[$load getName] ne "scan_out\[$chain\]"} {
+                lappend faults "chain $chain ends on [$load getName]"
+            }
+            break
+        }
+        incr length
+        incr inversions
+        set net [[[$load getInst] findITerm QN] getNet]
+    }
+    if {$inversions % 2 != 0} {
+        lappend faults "chain $chain inverts from scan_in to scan_out"
+    }
+    incr visited $length
+    puts [format "check_scan: chain %d has %d flops and %d inversions" $chain $length $inversions]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$visited != $scan_flops} {
+    lappend faults "the chains hold $visited flops of $scan_flops scan flops"
+}
+
+if {[llength $faults] > 0} {
+    foreach text $faults { puts "check_scan: FAIL $text" }
+    error "check_scan: [llength $faults] faults"
+}
+puts "check_scan: PASS, $visited flops on [llength $chains] chains"

@@ -206,10 +206,13 @@ It reads zero until a column has been sorted since the core's reset.
 Resets
 ------
 
-Both resets may be asserted and released at any time, independently. A reset
-is taken in at least four cycles of its own clock, so ``rst_n`` must stay low
-for four ``clk`` cycles and ``presetn`` for four ``pclk`` cycles. The clock of
-a domain must run during its reset.
+Both resets may be asserted and released at any time, independently, once
+both have been applied after power-up. At power-up the two must overlap:
+``presetn`` must have been low for four ``pclk`` cycles before ``rst_n`` rises,
+because until the APB side has been reset the core cannot tell its mailbox
+handshake from noise. A reset is taken in at least four cycles of its own
+clock, so ``rst_n`` must stay low for four ``clk`` cycles and ``presetn`` for
+four ``pclk`` cycles. The clock of a domain must run during its reset.
 
 A reset of ``clk`` alone aborts any open batch without output, empties the
 command queue and the staging buffer, and stops the sort and the output stream.

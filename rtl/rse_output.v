@@ -199,8 +199,15 @@ module rse_output (
   end
 
   always @(posedge clk) begin
-    if (pop) begin
+    if (reset) begin
+      perm_last <= 1'b0;
+    end else if (pop) begin
       perm_last <= queue[read_pointer][96];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
       beat_data <= queue[read_pointer][95:0];
     end
   end

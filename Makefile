@@ -10,15 +10,16 @@ all: bench
 
 include model/model.mk
 include flow/flow.mk
+include checks/checks.mk
 
-# Bench and mutants on the RTL, both levels
+# Bench, coverage and mutants on the RTL, both levels
 bench:
 	signoff run signoff/rse_slice.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_rse_slice
 	signoff run signoff/rse_engine.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_rse_engine
 
 mutants:
-	signoff run signoff/rse_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_rse_slice
-	signoff run signoff/rse_engine.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants_rse_engine
+	signoff run signoff/rse_slice.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_rse_slice
+	signoff run signoff/rse_engine.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants_rse_engine
 
 # Early sign-off of constraints and taps on each level's placed database
 early: slice_report slice_abstract engine_place

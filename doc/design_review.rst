@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, each hunting one kind of failure: ordinary
 operation, limits and errors, and budgets. A second review of the plan later
-worked four more cases through it (S1 to S4). Each row gives the failing case,
+worked four more cases through it (S1 to S4), and S5 was found in the first
+whole-engine simulations and reviewed the same way. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. Bench runs are named by their plusargs (``test=far``), layout and sign-off
 runs by their row in the runs table.
@@ -167,3 +168,12 @@ runs by their row in the runs table.
        the start flag, which runs. A start flag in a healthy open batch
        abandons that batch and sets ``RESTARTED``.
      - ``test=errors`` (abort followed by a start; start inside an open batch).
+   * - S5
+     - serious
+     - In the second digit of an identifier column, every lane scatters to the
+       same permutation macro in lockstep, so the sweep takes one write a cycle
+       and two identifier columns take 8,329 and 8,296 cycles.
+     - Position ``p`` lies in macro ``p[2:0] ^ p[7:5]``. An output beat still
+       reads eight distinct macros and is reordered in the slice.
+     - ``test=identity`` (two identifier columns in a batch, ``FIGURE
+       identifier_column_cycles``), 5,935 cycles in run B1.

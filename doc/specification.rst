@@ -338,7 +338,10 @@ Each slice routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6
 straps, and its supply pins are the M6 straps. The top routes to M7 and adds
 M7 straps over the whole die, which join the slices' M6 straps and are the
 engine's supply pins. The 3% static drop per rail is shared out as 1.5% to the
-top, measured to the slice supply pins, and 1.5% inside the slice.
+top, measured to the slice supply pins, and 1.5% inside the slice. The engine's
+drop analysis must carry the slices' whole current, so each slice instance
+draws the power of the slice's own sign-off run (its macros and its logic),
+and the two levels' drops are added per rail by the project's own check.
 
 ``clk`` enters at the middle of the south edge. The top's tree runs along the
 band to each slice's clock pin and balances the slices' internal latency, taken

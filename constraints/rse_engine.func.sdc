@@ -54,16 +54,24 @@ set_output_delay {*}$core_side -min 0 $permutation_outputs
 
 # Scan ports
 # The chains carry no functional data, but a chain's last flop also drives scan_out in capture,
-# so both ends keep a plain budget on clk to stay timed.
-set_input_delay {*}$core_side -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_side -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
+# so both ends keep a plain budget to stay timed.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_side -max 400 $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set_output_delay {*}$core_side -max 400 $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
 
-# APB, south edge
+# APB and chain 20, south edge
+# Chain 20 runs through the pclk registers, so its ports are timed on pclk as in shift mode. On clk
+# its first flop would sit behind the crossing's removed hold check and get no hold repair.
 set apb_side [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[20]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[20]}]
 set_input_delay {*}$apb_side -max 4000 $apb_inputs
 set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 4000 $apb_outputs

@@ -28,8 +28,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
 
 # Port budgets
+# Half the shift period on each side. The engine gives its own scan ports 4 ns, and its wires and
+# port buffers between those ports and a slice take up to 220 ps more in flat timing.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 $slice_inputs
+set_input_delay {*}$outside -max 5000 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
-set_output_delay {*}$outside -max 4000 $slice_outputs
+set_output_delay {*}$outside -max 5000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs

@@ -178,7 +178,7 @@ $(ENGINE_BUILD)/report/inputs.sha256: flow/engine/report.tcl $(ENGINE_COMMON) $(
 $(ENGINE_BUILD)/report/summary.rpt: $(ENGINE_BUILD)/report/inputs.sha256
 	$(call run_layout,flow/engine/report.tcl,$(ENGINE_BUILD)/report/report.log)
 
-# Placement pictures, drawn by OpenROAD from the DEF because the router draws none
+# Pictures of the placed and routed levels, drawn by OpenROAD from the DEF because the router draws none
 OPENROAD ?= openroad
 
 $(SLICE_BUILD)/report/place.png: $(SLICE_BUILD)/repair/repair.odb flow/picture.tcl
@@ -189,7 +189,19 @@ $(ENGINE_BUILD)/report/place.png: $(ENGINE_BUILD)/repair/repair.odb flow/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/repair/repair.def PICTURE_PNG=$@ PICTURE_LEFS=$(SLICE_ABSTRACT)/rse_slice.lef \
 		$(OPENROAD) -exit flow/picture.tcl > $(ENGINE_BUILD)/report/picture.log 2>&1
 
-pictures: $(SLICE_BUILD)/report/place.png $(ENGINE_BUILD)/report/place.png
+# The routed pictures are drawn before fill, which would cover the cells, and smaller, because every
+# wire is drawn.
+$(SLICE_BUILD)/route/route.png: $(SLICE_BUILD)/route/route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/route/route.def PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_PIXELS=560 \
+		$(OPENROAD) -exit flow/picture.tcl > $(SLICE_BUILD)/route/picture.log 2>&1
+
+$(ENGINE_BUILD)/route/route.png: $(ENGINE_BUILD)/route/route.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/route/route.def PICTURE_PNG=$@ PICTURE_LEFS=$(SLICE_ABSTRACT)/rse_slice.lef \
+		PICTURE_PIXELS=700 \
+		$(OPENROAD) -exit flow/picture.tcl > $(ENGINE_BUILD)/route/picture.log 2>&1
+
+pictures: $(SLICE_BUILD)/report/place.png $(ENGINE_BUILD)/report/place.png $(SLICE_BUILD)/route/route.png \
+	$(ENGINE_BUILD)/route/route.png
 
 engine_floorplan: $(ENGINE_BUILD)/floorplan/floorplan.odb
 engine_place: $(ENGINE_BUILD)/report/summary.rpt
@@ -214,13 +226,47 @@ $(ENGINE_BUILD)/gds/rse_engine.gds: $(ENGINE_BUILD)/gds/inputs.sha256
 
 engine_gds: $(ENGINE_BUILD)/gds/rse_engine.gds
 
-# Sign-off of both levels from RTL, one whole run at a time because each takes much memory
+# Flat timing of the engine with the four slices, one corner a session, from the sign-off runs' netlists
+# and parasitics. A slack below zero or a slice port outside its budget fails it.
+FLAT_SLICE_RUN ?= build/signoff/rse_slice
+FLAT_ENGINE_RUN ?= build/signoff/rse_engine
+FLAT_BUDGETS ?= signoff/rse_slice.toml
+FLAT_DIR ?= build/flat_timing
+
+.PHONY: flat_timing flat_timing_ss flat_timing_ff
+
+flat_timing_ss: export FLAT_CORNER = SS
+flat_timing_ff: export FLAT_CORNER = FF
+flat_timing_ss flat_timing_ff: export FLAT_REPORT_DIR = $(FLAT_DIR)/$(FLAT_CORNER)
+flat_timing_ss flat_timing_ff: export FLAT_SLICE_NETLIST = $(FLAT_SLICE_RUN)/layout/final.v
+flat_timing_ss flat_timing_ff: export FLAT_ENGINE_NETLIST = $(FLAT_ENGINE_RUN)/layout/final.v
+flat_timing_ss flat_timing_ff: export FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RUN)/parasitics/$(FLAT_CORNER).spef
+flat_timing_ss flat_timing_ff: export FLAT_ENGINE_SPEF = $(FLAT_ENGINE_RUN)/parasitics/$(FLAT_CORNER).spef
+flat_timing_ss flat_timing_ff: export FLAT_BUDGETS := $(FLAT_BUDGETS)
+flat_timing_ss flat_timing_ff:
+	$(call run_layout,flow/flat_timing.tcl,$(FLAT_REPORT_DIR)/flat_timing.log)
+
+# Both corners run even where the first fails, and the verdicts are printed together.
+flat_timing:
+	@status=0; \
+	$(MAKE) flat_timing_ss || status=1; \
+	$(MAKE) flat_timing_ff || status=1; \
+	cat $(FLAT_DIR)/SS/summary.rpt $(FLAT_DIR)/FF/summary.rpt $(FLAT_DIR)/*/verdict.rpt 2>/dev/null | sed -n '1,40p'; \
+	exit $$status
+
+# Sign-off of both levels from RTL, one whole run at a time because each takes much memory.
+# The engine's run needs about 30 GB, so it gets fewer parallel checks.
 JOBS ?= 8
+ENGINE_JOBS ?= 4
 
 signoff:
 	$(MAKE) slice_gds slice_abstract
 	$(MAKE) engine_gds
 	signoff run signoff/rse_slice.toml -j $(JOBS) --out build/signoff/rse_slice
-	signoff run signoff/rse_engine.toml -j $(JOBS) --out build/signoff/rse_engine
+	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) --out build/signoff/rse_engine
+	@status=0; \
+	$(MAKE) flat_timing || status=1; \
+	if grep -Eqs '^own_checks[[:space:]]*:' checks/checks.mk; then $(MAKE) own_checks || status=1; fi; \
+	exit $$status
 
 FORCE:

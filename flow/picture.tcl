@@ -1,4 +1,4 @@
-# Placement picture of a stage's DEF: PICTURE_DEF, PICTURE_PNG, and PICTURE_LEFS for blocks
+# Picture of a stage's DEF: PICTURE_DEF, PICTURE_PNG, PICTURE_LEFS for blocks, PICTURE_PIXELS
 
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,7 +10,9 @@ foreach lef_file [concat [glob $platform/lef/fakeram7_*.lef $platform/lef/fakere
 read_def $env(PICTURE_DEF)
 
 set die [[ord::get_db_block] getDieArea]
-set microns_per_pixel [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDefUnits]) / 700}]
+set pixels 700
+if {[info exists env(PICTURE_PIXELS)]} { set pixels $env(PICTURE_PIXELS) }
+set microns_per_pixel [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDefUnits]) / $pixels}]
 
 # Standard cells are drawn only in the detailed view; supply nets and fences would hide them.
 save_image -resolution $microns_per_pixel \

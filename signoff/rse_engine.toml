@@ -50,3 +50,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the scan_en buffer tree are built in layout, after synthesis"
+
+# Row indices are 12 bits in 16-bit fields, so the top four bits of each field are tied low.
+[[allow]]
+what = "constant_output"
+names = ["perm_data[12]", "perm_data[13]", "perm_data[14]", "perm_data[15]", "perm_data[28]", "perm_data[29]", "perm_data[30]", "perm_data[31]", "perm_data[44]", "perm_data[45]", "perm_data[46]", "perm_data[47]", "perm_data[60]", "perm_data[61]", "perm_data[62]", "perm_data[63]", "perm_data[76]", "perm_data[77]", "perm_data[78]", "perm_data[79]", "perm_data[92]", "perm_data[93]", "perm_data[94]", "perm_data[95]", "perm_data[108]", "perm_data[109]", "perm_data[110]", "perm_data[111]", "perm_data[124]", "perm_data[125]", "perm_data[126]", "perm_data[127]"]
+reason = "perm_data carries 12-bit row indices in 16-bit fields, whose top four bits are always 0"
+
+# Registers are word addressed, and COMMAND ignores bits 14, 15, 18, 19 and 22 to 31.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[18]", "apb_pwdata[19]",
+    "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+    "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB registers decode apb_paddr[11:2] only, and COMMAND has no field in these apb_pwdata bits"
+
+# Crossings between pclk and clk
+# Every flag of the command mailbox, the state copy and the two reset handshakes crosses through
+# a two-flop synchronizer, and each data word stays still until the flag that takes it is through.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.u_apb_regs.ack", "u_frontend.u_apb_regs.reset_pending", "u_frontend.u_apb_regs.saw_core_reset",
+    "u_frontend.u_apb_regs.toggle", "u_frontend.u_core_link.receive_toggle", "u_frontend.u_core_link.request_reg",
+    "u_frontend.u_core_link.reset_pending", "u_frontend.u_core_link.saw_apb_reset"]
+reason = "mailbox toggles, state copy handshake and reset handshakes, each through an rse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.u_apb_regs.word"]
+to = ["u_frontend.u_core_link.command_word"]
+reason = "the mailbox word is held until the core has seen the synchronized request toggle, which enables its capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.u_core_link.holding"]
+to = ["u_frontend.u_apb_regs.copy", "u_frontend.u_apb_regs.copy_cycles", "u_frontend.u_apb_regs.errors",
+    "u_frontend.u_apb_regs.events_seen", "u_frontend.u_apb_regs.sent_count"]
+reason = "the state word is held while the APB side takes its copy behind the synchronized status request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "rst_n is asynchronous and enters the core through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage"]
+reason = "presetn is asynchronous and enters the APB side through its reset synchronizer"

@@ -33,11 +33,13 @@ output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# In shift mode each side gets half the period, which covers the engine's 4 ns scan port budgets
+# and its wires to the slice pins.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

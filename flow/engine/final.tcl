@@ -68,7 +68,7 @@ foreach corner $corner_names {
         > $report_dir/setup_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$corner.rpt
     foreach side {max min} name {setup hold} {
-        set path [lindex [find_timing_paths -corner $corner -path_delay $side] 0]
+        set path [lindex [find_timing_paths -corner $corner -path_delay $side -sort_by_slack] 0]
         puts $summary [format "%s_wns_%s_ps %.1f" $name $corner [sta::time_sta_ui [$path slack]]]
     }
 }

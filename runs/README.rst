@@ -21,7 +21,16 @@ P1-48    ebc10a0 rse_slice    placement repair   +134.8    0         -7.9      n
 P1-top   ebc10a0 rse_engine   placement repair   +85.8     0         -5.6      not run  not run   73.5%   55,842 (top)
 P2       9106fa4 rse_slice    placement repair   +134.8    0         -7.9      not run  not run   51.7%   14,547
 P2       9106fa4 rse_engine   placement repair   +66.6     0         -5.7      not run  not run   74.1%   55,647 (113,835 in all)
+F16      ec80312 rse_slice    final, extracted   +61.1     0         +12.3     0        0         54.2%   12,195
+F32      ec80312 rse_slice    final, extracted   +57.6     0         +11.0     0        0         54.0%   15,352
+R1       ab8bbc9 rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
+R1       ab8bbc9 rse_engine   final, extracted   +12.4     0         +13.1     0        0         74.7%   59,918 (138,742 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
+
+From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
+flow's own extraction. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+set by hand. R1 is the build that the sign-off runs below judged, made from
+sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
 P1 was run with ``INFLIGHT`` set by hand to each value, on otherwise unchanged
 sources. The engine's utilization counts the slices and macros as blocked
@@ -37,6 +46,17 @@ M1          ebc10a0 rse_slice    lock, design, bench, mutants                   
 M1          ebc10a0 rse_engine   lock, design, bench, mutants                     pass; 3 survivors
 E1          ebc10a0 rse_slice    early sign-off on the placed DEF                 PARTIAL, nothing failed
 E1          ebc10a0 rse_engine   early sign-off on the placed DEF                 PARTIAL, nothing failed
+S1          ab8bbc9 rse_slice    whole sign-off of R1, with ``--record``          SIGNOFF PASS, 27 checks; setup
+                                                                                  +59.7 ps, hold +8.9 ps, drop 0.71%
+S2          ab8bbc9 rse_engine   whole sign-off of R1, stopped after 40 minutes   electrical (46 slew misses) and ir
+                                                                                  (2.49% against 1.5%) fail; drc,
+                                                                                  routing, levels not ended
+FT1         ab8bbc9 both         flat timing of R1, both modes, SS and FF         slack positive (func SS +14.8 ps
+                                                                                  setup, FF +12.8 ps hold); 47 slice
+                                                                                  pins outside their 600 ps budget
+OC1         ab8bbc9 both         own checks of R1                                 scan shift and four-state reset
+                                                                                  pass; cells 138,742 (+23.9%), clock
+                                                                                  spread 79.7 ps, drop sum not judged
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -45,3 +65,5 @@ Records
 - First bench runs: the reset faults and the sorted-column scatter.
 - In-flight depth and cell counts: the choice of ``INFLIGHT``.
 - First placement of both levels.
+- Slice sign-off: the slice's whole run and the routed cell counts.
+- Engine sign-off and flat timing: the first whole run of the engine.

@@ -77,7 +77,8 @@ TARGET_LEFS := $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 check_targets: export CHECK_REPORT = $(TARGETS_DIR)/clock.rpt
 check_targets: export SLICE_BUILD := $(SLICE_BUILD)
 check_targets: export ENGINE_BUILD := $(ENGINE_BUILD)
-check_targets:
+# The placed cell count comes from each level's placement report.
+check_targets: $(SLICE_BUILD)/report/summary.rpt $(ENGINE_BUILD)/report/summary.rpt
 	mkdir -p $(TARGETS_DIR)
 	rm -f $(TARGETS_DIR)/clock.rpt
 	$(call run_layout_report,scripts/check_targets_clock.tcl,$(TARGETS_DIR)/clock.log)

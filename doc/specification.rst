@@ -315,8 +315,9 @@ figure that rests on them is an estimate and is timed with a 10% derate.
 Floorplan
 ---------
 
-The top is about 470 by 235 um. The four slices stand in one row along the
-north edge, west to east, with 10 um channels. Below them a band of about
+The top is about 458 by 230 um. The four slices stand in one row along the
+north edge, west to east, 103.68 um apart (twelve pitches of the top's M7
+straps), which leaves channels of 9.72 um. Below them a band of about
 55 um holds the crossbars, the prefix sum, the sequencer and the command queue,
 so every slice's ports face top logic directly and no slice port crosses a
 channel. The hub sits in the middle of the band, where most of the band's wires
@@ -342,6 +343,15 @@ top, measured to the slice supply pins, and 1.5% inside the slice. The engine's
 drop analysis must carry the slices' whole current, so each slice instance
 draws the power of the slice's own sign-off run (its macros and its logic),
 and the two levels' drops are added per rail by the project's own check.
+
+The analysis draws a slice's current at the middle of each of its M6 straps,
+and a 0.288 um M6 strap has about 1.3 ohm per um, so the distance from that
+point to the nearest V6 array sets most of the top's drop. With M7 straps on
+an 8.64 um pitch alone it was 2.49% of VDD (run S2). The M7 grid therefore
+has a VSS and VDD pair every 8.64 um placed astride the middle of every slice
+(the slices stand a whole number of pitches apart), and one more strap of each
+net beside the pair; a grid-only analysis of that layout gave about 1.0% on
+each rail.
 
 ``clk`` enters at the middle of the south edge. The top's tree runs along the
 band to each slice's clock pin and balances the slices' internal latency, taken

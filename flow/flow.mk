@@ -117,7 +117,13 @@ $(SLICE_ABSTRACT)/rse_slice_ff.lib: export LIB_CORNER := FF
 $(SLICE_ABSTRACT)/rse_slice_%.lib: $(SLICE_ABSTRACT)/inputs.sha256
 	$(call run_layout,flow/slice/timing_view.tcl,$(SLICE_ABSTRACT)/timing_view_$*.log)
 
-slice_abstract: $(SLICE_VIEWS)
+# Budget view for the engine's repairs behind the clock tree (generated, never committed)
+$(SLICE_ABSTRACT)/rse_slice_ss_budget.lib: $(SLICE_ABSTRACT)/rse_slice_ss.lib flow/budget_view.py signoff/rse_slice.toml \
+		signoff/rse_slice.limits.toml
+	$(PYTHON) flow/budget_view.py --view $(SLICE_ABSTRACT)/rse_slice_ss.lib --configuration signoff/rse_slice.toml \
+		--limits signoff/rse_slice.limits.toml --out $@
+
+slice_abstract: $(SLICE_VIEWS) $(SLICE_ABSTRACT)/rse_slice_ss_budget.lib
 
 # Equivalence of the placed netlist with the RTL
 $(SLICE_BUILD)/equivalence/inputs.sha256: $(SLICE_BUILD)/report/summary.rpt $(SLICE_RTL) FORCE
@@ -147,8 +153,8 @@ $(ENGINE_BUILD)/synth/rse_engine.v: $(ENGINE_BUILD)/synth/inputs.sha256
 engine_synth: $(ENGINE_BUILD)/synth/rse_engine.v
 
 # Layout stages; the slice's LEF and its SS and FF views enter every one
-ENGINE_COMMON := flow/engine/libraries.tcl $(ENGINE_SDC) $(SLICE_ABSTRACT)/rse_slice.lef $(SLICE_ABSTRACT)/rse_slice_ss.lib \
-	$(SLICE_ABSTRACT)/rse_slice_ff.lib
+ENGINE_COMMON := flow/engine/libraries.tcl tools/layout_hooks.tcl $(ENGINE_SDC) $(SLICE_ABSTRACT)/rse_slice.lef $(SLICE_ABSTRACT)/rse_slice_ss.lib \
+	$(SLICE_ABSTRACT)/rse_slice_ff.lib $(SLICE_ABSTRACT)/rse_slice_ss_budget.lib
 
 # $(call engine_stage,STAGE,INPUTS)
 define engine_stage
@@ -169,7 +175,8 @@ $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/stitch/stitch.odb))
 $(eval $(call engine_stage,cts,$(ENGINE_BUILD)/repair/repair.odb flow/clock_tree.tcl))
 $(eval $(call engine_stage,grt,$(ENGINE_BUILD)/cts/cts.odb))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/grt/grt.odb))
-$(eval $(call engine_stage,final,$(ENGINE_BUILD)/route/route.odb))
+$(eval $(call engine_stage,eco,$(ENGINE_BUILD)/route/route.odb))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/eco/eco.odb))
 
 # Placed timing and counts
 $(ENGINE_BUILD)/report/inputs.sha256: flow/engine/report.tcl $(ENGINE_COMMON) $(ENGINE_BUILD)/repair/repair.odb $(SLICE_BUILD)/report/summary.rpt FORCE
@@ -254,19 +261,38 @@ flat_timing:
 	cat $(FLAT_DIR)/SS/summary.rpt $(FLAT_DIR)/FF/summary.rpt $(FLAT_DIR)/*/verdict.rpt 2>/dev/null | sed -n '1,40p'; \
 	exit $$status
 
-# Sign-off of both levels from RTL, one whole run at a time because each takes much memory.
-# The engine's run needs about 30 GB, so it gets fewer parallel checks.
+# Sign-off of both levels from RTL (make -j 2 signoff)
+# One whole run at a time, because the engine's needs about 30 GB: the slice's runs while the engine
+# is built, and the engine's after both. Every check runs even where one before it fails; each run's
+# exit status is kept, and the target fails at the end if any failed. SIGNOFF OPEN (every miss
+# listed as pending) exits 0. SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after
+# a change that moves figures.
 JOBS ?= 8
 ENGINE_JOBS ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_STATUS := build/signoff/status
 
-signoff:
-	$(MAKE) slice_gds slice_abstract
-	$(MAKE) engine_gds
-	signoff run signoff/rse_slice.toml -j $(JOBS) --out build/signoff/rse_slice
-	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) --out build/signoff/rse_engine
+.PHONY: signoff_slice_run signoff_engine_run
+
+signoff_slice_run: slice_gds slice_abstract
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/rse_slice.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_slice; \
+	echo $$? > $(SIGNOFF_STATUS)/rse_slice
+
+signoff_engine_run: engine_gds signoff_slice_run
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine; \
+	echo $$? > $(SIGNOFF_STATUS)/rse_engine
+
+signoff: signoff_engine_run
 	@status=0; \
+	for level in rse_slice rse_engine; do \
+		code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+		echo "signoff run of $$level: exit $$code"; \
+		[ "$$code" = 0 ] || status=1; \
+	done; \
 	$(MAKE) flat_timing || status=1; \
-	if grep -Eqs '^own_checks[[:space:]]*:' checks/checks.mk; then $(MAKE) own_checks || status=1; fi; \
+	$(MAKE) -k own_checks || status=1; \
 	exit $$status
 
 FORCE:

@@ -306,18 +306,39 @@ def main():
                       f"{slice_spread:.1f} ps among slices (at most {CLOCK_SPREAD_MAX_PS:.0f})")
 
     # Placed cells of the whole engine
-    # The requirement says about 112,000. The final count also holds the clock trees and the hold
-    # repair that follow placement, so we allow 10% either way.
+    # The requirement counts cells as placed, and the plan counts them after placement and its
+    # repair, before the clock trees and hold repair, which the routed count below also holds. Each
+    # level's placement report gives its count, and the engine's must add up with four slices.
+    def placed_counts(path):
+        counts = {}
+        for line in Path(path).read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[1].isdigit():
+                counts[fields[0]] = int(fields[1])
+        return counts
+
     def cell_count():
         if "cells_slice" not in state or "cells_engine" not in state:
             raise Unreadable("cell counts of the netlists are missing")
-        total = state["cells_engine"] + 4 * state["cells_slice"]
+        slice_placed = placed_counts(slice_build / "report" / "summary.rpt")
+        engine_placed = placed_counts(engine_build / "report" / "summary.rpt")
+        for name, counts, keys in (("slice", slice_placed, ("cells",)),
+                                   ("engine", engine_placed, ("cells", "cells_with_slices"))):
+            for key in keys:
+                if key not in counts:
+                    raise Unreadable(f"the {name}'s placement report has no '{key}' line")
+        total = engine_placed["cells_with_slices"]
+        if total != engine_placed["cells"] + 4 * slice_placed["cells"]:
+            raise Unreadable(f"the engine's placed count {total} is not its own "
+                             f"{engine_placed['cells']} and four slices of {slice_placed['cells']}")
+        routed = state["cells_engine"] + 4 * state["cells_slice"]
         low = CELL_TARGET * (1 - CELL_TOLERANCE)
         high = CELL_TARGET * (1 + CELL_TOLERANCE)
         checks.result("placed_cells", low <= total <= high,
-                      f"{state['cells_engine']} + 4 x {state['cells_slice']} = {total} "
+                      f"placed {engine_placed['cells']} + 4 x {slice_placed['cells']} = {total} "
                       f"({100.0 * (total - CELL_TARGET) / CELL_TARGET:+.1f}% against {CELL_TARGET}, "
-                      f"allowed {low:.0f} to {high:.0f})")
+                      f"allowed {low:.0f} to {high:.0f}); routed, not judged: {state['cells_engine']} + 4 x "
+                      f"{state['cells_slice']} = {routed} ({100.0 * (routed - CELL_TARGET) / CELL_TARGET:+.1f}%)")
 
     checks.run("slice_utilization", utilization)
     checks.run("engine_outline", outline)

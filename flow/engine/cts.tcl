@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at SS and FF
 
 set lib_corners {SS FF}
+set budget_view 1
 source flow/engine/libraries.tcl
 open_stage repair
 
@@ -14,8 +15,11 @@ source flow/clock_tree.tcl
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 set max_utilization 85
+delay_cells 0
 repair_design -max_utilization $max_utilization
-repair_timing -setup -hold -hold_margin 15 -max_utilization $max_utilization
+repair_timing -setup -max_utilization $max_utilization
+delay_cells 1
+repair_timing -hold -hold_margin 15 -max_utilization $max_utilization
 detailed_placement
 check_placement
 

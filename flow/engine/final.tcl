@@ -3,7 +3,7 @@
 set lib_corners {SS FF}
 set ::clock_tree_built 1
 source flow/engine/libraries.tcl
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 
 set report_dir $build/final
 file mkdir $report_dir

@@ -46,11 +46,13 @@ set staging_height [microns [$staging_master getHeight]]
 # stack stands at the west end with a channel for its pin edge, which also takes its hold buffers.
 # The allowance takes up the snapping of the slice origins to the tracks.
 set die_margin 1.08
-set slice_channel 10.0
+# The slices stand twelve M7 strap pitches apart, so that the engine's M7 straps cross every slice at
+# the same place (see the power grid), which leaves channels of 9.72 um.
+set slice_pitch 103.68
 set staging_channel 15.0
 set band_height 60.0
 set snap_allowance 2.0
-set core_width [expr {$staging_width + $staging_channel + 4 * $slice_width + 3 * $slice_channel + $snap_allowance}]
+set core_width [expr {$staging_width + $staging_channel + 3 * $slice_pitch + $slice_width + $snap_allowance}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil(($slice_height + $band_height) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
@@ -79,12 +81,12 @@ set track_offset [to_dbu 0.012]
 # Eight sites (0.432 um) is the least step that is whole in both sites and M5 tracks.
 set site_step [to_dbu [expr {$site_width * 8}]]
 
-set x [expr {$core_left + $staging_width + $staging_channel}]
+set first_x [to_dbu [expr {$core_left + $staging_width + $staging_channel}]]
+set first_x [expr {(($first_x + $site_step - 1) / $site_step) * $site_step}]
 foreach slice $slices index {0 1 2 3} {
-    set x_dbu [to_dbu $x]
+    set x_dbu [expr {$first_x + $index * [to_dbu $slice_pitch]}]
     if {$index < 2} {
         set orientation R0
-        set x_dbu [expr {(($x_dbu + $site_step - 1) / $site_step) * $site_step}]
     } else {
         set orientation MY
         set residue [expr {(2 * $track_offset - [$slice_master getWidth]) % $track_pitch}]
@@ -93,7 +95,6 @@ foreach slice $slices index {0 1 2 3} {
     place_macro -macro_name [$slice getName] -location [list [microns $x_dbu] $band_top] \
         -orientation $orientation -exact
     $slice setPlacementStatus FIRM
-    set x [expr {[microns $x_dbu] + $slice_width + $slice_channel}]
 }
 
 # Channels between the slices

@@ -1,6 +1,7 @@
 # Global route, with repair on its parasitics
 
 set lib_corners {SS FF}
+set budget_view 1
 set ::clock_tree_built 1
 source flow/engine/libraries.tcl
 open_stage cts {estimate_parasitics -placement}
@@ -18,7 +19,10 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 # slices on M7, and the incremental route then overflowed around the hub.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 15 -max_utilization 85
+delay_cells 0
+repair_timing -setup -max_utilization 85
+delay_cells 1
+repair_timing -hold -hold_margin 15 -max_utilization 85
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement

@@ -38,10 +38,27 @@ foreach corner $lib_corners corner_name $corner_names {
         }
     }
     read_liberty {*}$corner_option $lib_dir/fakeram7_256x256.lib
-    read_liberty {*}$corner_option $slice_views/rse_slice_$corner_name.lib
+    # Behind the clock tree, repairs read the slow view with the slice's port budgets in it (see
+    # flow/budget_view.py), so that the top keeps its side of every slice port within its budget.
+    set slice_view $slice_views/rse_slice_$corner_name.lib
+    if {[info exists budget_view] && $budget_view && $corner eq "SS"} {
+        set slice_view $slice_views/rse_slice_ss_budget.lib
+    }
+    read_liberty {*}$corner_option $slice_view
 }
 
 source $platform/setRC.tcl
+source tools/layout_hooks.tcl
+
+# Delay cells
+# The kit's hold buffers (HB*) are slow buffers with a small input. Setup repair took them as
+# rebuffers on the slices' crossbar nets, where chains of five to eight of them made the top's side
+# of a slice port 130 ps longer than its budget (run FT1). They serve hold repair alone.
+proc delay_cells {use} {
+    set cells [get_lib_cells */HB*]
+    if {[llength $cells] == 0} { error "libraries: no delay cell (HB*) found" }
+    if {$use} { unset_dont_use $cells } else { set_dont_use $cells }
+}
 
 # Stage databases
 # Behind the tree the port budgets count from the registers' mean clock arrival, so a stage
@@ -49,6 +66,10 @@ source $platform/setRC.tcl
 proc open_stage {stage {parasitics {}}} {
     global build sdc_file
     read_db $build/$stage/$stage.odb
+    # Repairs would also buffer nets into and over hardened blocks against crosstalk, which no
+    # limit of the specification asks for: in the routed repair that came to 6,074 buffers on
+    # 5,776 nets, most of them over the slices.
+    hook_no_crosstalk_buffering
     if {$parasitics ne ""} { uplevel #0 $parasitics }
     read_sdc $sdc_file
 }

@@ -9,6 +9,7 @@ open_stage stitch
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
+delay_cells 0
 
 # Electrical repair
 # The slices and staging macros fill 65% of the core and count in the utilization, so a bound of 85%

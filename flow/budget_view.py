@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Budget view of the slice for the engine's repairs: the slow view with each port held to its budget.
+
+The engine's flow times each slice by its Liberty view, so repair at the top meets the clock over
+the whole path and takes whatever the slice leaves. Flat timing then found the top's side of many
+slice ports longer than the slice's port budgets allow (run FT1). In this copy of the slow view:
+
+- every clock-to-output arc delays by the slice's mean clock latency plus the period, less the
+  setup uncertainty and the port's output budget, so that the top's side of each output keeps
+  within its budget;
+- every setup check of an input asks for the period, less the uncertainty, the input budget and
+  the mean clock latency, so that each input comes within its budget of the slice's registers.
+
+Each table is shifted so that its first entry (sharpest edge, least load) takes that value, and
+the others keep their distance from it, so a heavier load still costs time.
+
+The mean latency is taken midway between the view's least and greatest clock tree path. Hold
+checks and every other arc stay as written, and only the engine's repairs after the clock tree read
+this view: timing reports, the fast corner and sign-off read the slice's own views. The view is a
+generated file and is never committed.
+"""
+
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+
+
+def port_budgets(configuration, mode):
+    """The tightest input and output budget (ns) that applies to every port in a mode."""
+    entries = tomllib.loads(Path(configuration).read_text()).get("timing", {}).get("port", [])
+    budgets = {}
+    for entry in entries:
+        if entry.get("name") != "*" or mode not in entry.get("modes", [mode]):
+            continue
+        for side in ("input", "output"):
+            if f"{side}_ns" in entry:
+                value = float(entry[f"{side}_ns"][1])
+                budgets[side] = min(value, budgets.get(side, value))
+    for side in ("input", "output"):
+        if side not in budgets:
+            sys.exit(f"budget_view: {configuration} gives no {side} budget for every port in mode {mode}")
+    return budgets
+
+
+def clock(limits, name):
+    for entry in tomllib.loads(Path(limits).read_text()).get("timing", {}).get("clock", []):
+        if entry.get("name") == name:
+            return float(entry["period_ns"]), float(entry["uncertainty_ns"][1])
+    sys.exit(f"budget_view: {limits} has no clock {name}")
+
+
+def first_value(text, timing_type):
+    match = re.search(r"timing_type\s*:\s*" + timing_type + r"\s*;\s*cell_rise\(\w+\)\s*\{\s*values\(\s*\"([^\"]*)\"",
+                      text)
+    if not match:
+        sys.exit(f"budget_view: no {timing_type} arc in the view")
+    return float(match.group(1).split(",")[0])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--view", required=True, help="the slice's slow Liberty view")
+    parser.add_argument("--configuration", required=True, help="the slice's sign-off configuration")
+    parser.add_argument("--limits", required=True, help="the slice's limits, for the clock")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock-pin", default="clk")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--margin-ps", type=float, default=10.0, help="kept in hand on each side")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    text = Path(arguments.view).read_text()
+    if not re.search(r'time_unit\s*:\s*"1ps"', text):
+        sys.exit("budget_view: the view's time unit is not 1ps")
+    budgets = port_budgets(arguments.configuration, arguments.mode)
+    period, uncertainty = clock(arguments.limits, arguments.clock)
+    latency = (first_value(text, "min_clock_tree_path") + first_value(text, "max_clock_tree_path")) / 2
+    output_delay = latency + 1000.0 * (period - uncertainty - budgets["output"]) + arguments.margin_ps
+    input_setup = 1000.0 * (period - uncertainty - budgets["input"]) - latency + arguments.margin_ps
+
+    lines = text.split("\n")
+    stack = []           # open groups: [header, timing_type]
+    pin = None
+    changed = {"output": 0, "input": 0}
+    replace_with = None  # value for the values() lines of the group at hand
+    out = []
+    block = []           # lines of a values() table being read
+    for line in lines:
+        stripped = line.strip()
+        if replace_with is not None and (block or stripped.startswith("values(")):
+            block.append(line)
+            if not stripped.endswith(");"):
+                continue
+            # The table is shifted so that its first entry (the sharpest edge, the least load)
+            # takes the budget's value; the rest keep their distance from it.
+            first = float(NUMBER.search(block[0].partition('"')[2]).group(0))
+            for table_line in block:
+                head, quote, rest = table_line.partition('"')
+                body, _, tail = rest.rpartition('"')
+                body = NUMBER.sub(lambda m: f"{float(m.group(0)) - first + replace_with:.2f}", body)
+                out.append(head + quote + body + '"' + tail)
+            block = []
+            continue
+        if stripped.endswith("{"):
+            header = stripped[:-1].strip()
+            stack.append([header, None])
+            match = re.match(r'pin\("([^"]+)"\)', header)
+            if match:
+                pin = match.group(1)
+            replace_with = None
+            if len(stack) >= 2 and stack[-2][0] == "timing()" and pin != arguments.clock_pin:
+                kind = stack[-2][1]
+                if kind == "rising_edge" and re.match(r"cell_(rise|fall)\(", header):
+                    replace_with = output_delay
+                    changed["output"] += 1
+                elif kind == "setup_rising" and re.match(r"(rise|fall)_constraint\(", header):
+                    replace_with = input_setup
+                    changed["input"] += 1
+        elif stripped == "}":
+            if stack:
+                header = stack.pop()[0]
+                if header.startswith("pin("):
+                    pin = None
+            replace_with = None
+        else:
+            match = re.match(r"timing_type\s*:\s*(\w+)\s*;", stripped)
+            if match and stack:
+                stack[-1][1] = match.group(1)
+        out.append(line)
+
+    if changed["output"] == 0 or changed["input"] == 0:
+        sys.exit(f"budget_view: changed {changed['output']} output and {changed['input']} input tables; "
+                 "the view has no arcs of one kind")
+    result = "\n".join(out)
+    result = result.replace("library (", "/* Budget view made by flow/budget_view.py; not for sign-off. */\nlibrary (", 1)
+    Path(arguments.out).write_text(result)
+    print(f"budget_view: mean clock latency {latency:.1f} ps; output arcs {output_delay:.1f} ps "
+          f"({changed['output']} tables), input setup {input_setup:.1f} ps ({changed['input']} tables)")
+
+
+if __name__ == "__main__":
+    main()

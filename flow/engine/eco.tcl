@@ -1,0 +1,33 @@
+# ECO on the routed database: slew, capacitance, setup and hold on extracted parasitics
+#
+# Global routes only estimate the wires, so a few nets of the return steering came out of detailed
+# routing over the slew limit (46 pins, worst 0.423 ns against 0.32 ns in run S2). Each round here
+# extracts the routed wires, repairs the nets that break a limit and the paths that miss, routes
+# the changed nets again and keeps the round only where it gained. The nets over the slices break
+# no limit, so they are left as they are.
+
+set lib_corners {SS FF}
+set budget_view 1
+set ::clock_tree_built 1
+source flow/engine/libraries.tcl
+open_stage route
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set report_dir $build/eco
+file mkdir $report_dir
+
+# Three rounds, delay cells barred as in the stages before
+delay_cells 0
+hook_repair_routed $platform/rcx_patterns.rules 3 10 85
+delay_cells 1
+
+# The router's markers, and opens or dead ends of the wiring, whichever round routed last
+lassign [hook_routing_faults] markers faults
+if {$markers > 0 || $faults > 0} {
+    write_db $report_dir/eco_with_violations.odb
+    error "eco: $markers router markers and $faults wiring faults left"
+}
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.rpt
+
+save_stage eco

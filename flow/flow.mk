@@ -189,20 +189,24 @@ $(ENGINE_BUILD)/report/summary.rpt: $(ENGINE_BUILD)/report/inputs.sha256
 OPENROAD ?= openroad
 
 $(SLICE_BUILD)/report/place.png: $(SLICE_BUILD)/repair/repair.odb flow/picture.tcl
+	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/repair/repair.def PICTURE_PNG=$@ PICTURE_LEFS= \
 		$(OPENROAD) -exit flow/picture.tcl > $(SLICE_BUILD)/report/picture.log 2>&1
 
 $(ENGINE_BUILD)/report/place.png: $(ENGINE_BUILD)/repair/repair.odb flow/picture.tcl
+	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/repair/repair.def PICTURE_PNG=$@ PICTURE_LEFS=$(SLICE_ABSTRACT)/rse_slice.lef \
 		$(OPENROAD) -exit flow/picture.tcl > $(ENGINE_BUILD)/report/picture.log 2>&1
 
 # The routed pictures are drawn before fill, which would cover the cells, and smaller, because every
 # wire is drawn.
 $(SLICE_BUILD)/route/route.png: $(SLICE_BUILD)/route/route.odb flow/picture.tcl
+	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_BUILD)/route/route.def PICTURE_PNG=$@ PICTURE_LEFS= PICTURE_PIXELS=560 \
 		$(OPENROAD) -exit flow/picture.tcl > $(SLICE_BUILD)/route/picture.log 2>&1
 
 $(ENGINE_BUILD)/route/route.png: $(ENGINE_BUILD)/route/route.odb flow/picture.tcl
+	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/route/route.def PICTURE_PNG=$@ PICTURE_LEFS=$(SLICE_ABSTRACT)/rse_slice.lef \
 		PICTURE_PIXELS=700 \
 		$(OPENROAD) -exit flow/picture.tcl > $(ENGINE_BUILD)/route/picture.log 2>&1

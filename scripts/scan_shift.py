@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 EXTRA_CYCLES = 128

@@ -278,8 +278,10 @@ Sizes
 Figure                            Slice               Engine
 ================================= =================== =====================
 cells at synthesis                12,658              40,280 at the top
-cells placed                      14,547              113,835 in all
-outline                           94.0 x 166.9 um     458.5 x 229.2 um
+cells placed (first placement)    14,547              113,835 in all
+cells placed (release run R2)     14,939              108,359 in all
+cells routed (release run R2)     19,706              131,411 in all
+outline (release run R2)          94.0 x 167.94 um    457.49 x 230.31 um
 signal pins                       672 on the south    390
                                   edge (M5)
 ================================= =================== =====================
@@ -287,8 +289,11 @@ signal pins                       672 on the south    390
 The split differs from the plan's 24,000 cells a slice and 16,000 at the top.
 The slice is smaller because its in-flight buffer needs no per-entry flags.
 The top is larger because the hub's queues, arbiters and return steering take
-about 24,000 cells, and placement adds about 15,000 buffers on the band's long
-nets. The slice pins use 672 of the 963 M5 tracks that its south edge offers at
+about 24,000 cells, and placement adds about 8,000 buffers on the band's long
+nets (15,000 before the delay cells were kept for hold repair alone). Cells
+are counted as placed after placement and its repair, as the plan counts
+them; the clock trees and hold repair add about 23,000 more by the routed
+layout, most of them hold buffers on the SRAM inputs of the slices. The slice pins use 672 of the 963 M5 tracks that its south edge offers at
 two pitches. The slice's height follows its synthesized area, with 40% added
 for scan, hold buffers, repair, the clock tree and taps, and is fixed at RTL
 freeze.

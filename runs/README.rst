@@ -25,10 +25,19 @@ F16      ec80312 rse_slice    final, extracted   +61.1     0         +12.3     0
 F32      ec80312 rse_slice    final, extracted   +57.6     0         +11.0     0        0         54.0%   15,352
 R1       ab8bbc9 rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
 R1       ab8bbc9 rse_engine   final, extracted   +12.4     0         +13.1     0        0         74.7%   59,918 (138,742 in all)
+T1       (trial) rse_engine   final, extracted   +21.7     0         +11.5     0        0         75.4%   70,042 (148,866 in all)
+T2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0        0         74.2%   52,587 (131,411 in all)
+R2       5952f4f rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
+R2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0        0         74.2%   52,587 (131,411 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
-flow's own extraction. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+flow's own extraction. T1 and T2 were trial builds of the engine beside the
+slice of R1; T1's sources were never committed (delay cells kept for hold
+repair and the routed ECO stage, without the budget view), and T2's equal
+commit 5952f4f. R2 is the release build, made by ``make -j 2 signoff`` in a
+clean clone of 5952f4f with an empty build folder; it reproduced T2 and the
+slice of R1 exactly. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -57,6 +66,26 @@ FT1         ab8bbc9 both         flat timing of R1, both modes, SS and FF       
 OC1         ab8bbc9 both         own checks of R1                                 scan shift and four-state reset
                                                                                   pass; cells 138,742 (+23.9%), clock
                                                                                   spread 79.7 ps, drop sum not judged
+G1          5952f4f rse_engine   drop of trial grids, slices' current only        2.49% (R1's grid) down to 1.0% per
+                                                                                  rail with the chosen straps
+FT-T2       5952f4f both         flat timing of T2 on the flow's extraction       pass; every slice pin within budget
+S3          5952f4f rse_slice    whole sign-off of R2 (``make -j 2 signoff``)     SIGNOFF PASS, 27 checks
+S4          5952f4f rse_engine   whole sign-off of R2 (``make -j 2 signoff``)     SIGNOFF FAIL: every check's own
+                                                                                  items pass; electrical, ir, routing,
+                                                                                  drc and levels fail only on their
+                                                                                  stale pending rows, record open (no
+                                                                                  row yet)
+FT2         5952f4f both         flat timing of R2 on sign-off's extraction       pass: setup +20.0 ps (SS), hold
+                                                                                  +13.5 ps (FF), budgets met
+OC2         5952f4f both         own checks of R2 (scan tracer of 69ab6b1)        scan shift of all chains and the
+                                                                                  four-state reset pass; drop 1.72%
+                                                                                  (VDD) and 1.70% (VSS) added; placed
+                                                                                  108,359; clock spread 54.9 ps over
+                                                                                  the 50 ps bound
+S5          1ab6bed rse_engine   whole sign-off of R2 with pending renewed,       SIGNOFF PASS, 28 checks, 66 minutes;
+                                                                                  engine rows in ``signoff.csv``
+                                 ``--record``, ``-j 8``
+CI3         5952f4f both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 33 s (loaded)
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -67,3 +96,5 @@ Records
 - First placement of both levels.
 - Slice sign-off: the slice's whole run and the routed cell counts.
 - Engine sign-off and flat timing: the first whole run of the engine.
+- Engine closure: port budgets, drop and slew, and the release run.
+- RTL freeze: the frozen RTL, the depth and the outline.

@@ -359,6 +359,7 @@ net beside the pair; a grid-only analysis of that layout gave about 1.0% on
 each rail.
 
 ``clk`` enters at the middle of the south edge. The top's tree runs along the
-band to each slice's clock pin and balances the slices' internal latency, taken
-from their timing views, against the band's registers. SRAM clock pins hang on
+band to each slice's clock pin and balances the slices' mean register latency
+behind the pin (about 228 ps at SS, from their timing views) against the band's
+registers. SRAM clock pins hang on
 the register tree at both levels.

@@ -11,12 +11,17 @@ slice ports longer than the slice's port budgets allow (run FT1). In this copy o
 - every setup check of an input asks for the period, less the uncertainty, the input budget and
   the mean clock latency, so that each input comes within its budget of the slice's registers.
 
+- both clock-tree paths of the clock pin take the mean latency, so that the engine's clock tree,
+  which is built on this view, balances the slice's registers on average against its own. On its
+  largest clock-tree path (about 290 ps) the tree had clocked the slices' registers 54.9 ps ahead of
+  the top's (run OC2).
+
 Each table is shifted so that its first entry (sharpest edge, least load) takes that value, and
 the others keep their distance from it, so a heavier load still costs time.
 
 The mean latency is taken midway between the view's least and greatest clock tree path. Hold
-checks and every other arc stay as written, and only the engine's repairs after the clock tree read
-this view: timing reports, the fast corner and sign-off read the slice's own views. The view is a
+checks and every other arc stay as written, and only the engine's clock tree and the repairs after
+it read this view: timing reports, the fast corner and sign-off read the slice's own views. The view is a
 generated file and is never committed.
 """
 
@@ -120,6 +125,11 @@ def main():
                 elif kind == "setup_rising" and re.match(r"(rise|fall)_constraint\(", header):
                     replace_with = input_setup
                     changed["input"] += 1
+            # Both clock-tree paths take the mean latency, so the clock tree balances the slice's
+            # registers on average against the top's, not its latest register.
+            if len(stack) >= 2 and stack[-2][0] == "timing()" and stack[-2][1] in ("min_clock_tree_path", "max_clock_tree_path") \
+                    and re.match(r"cell_(rise|fall)\(", header):
+                replace_with = latency
         elif stripped == "}":
             if stack:
                 header = stack.pop()[0]

@@ -38,8 +38,9 @@ foreach corner $lib_corners corner_name $corner_names {
         }
     }
     read_liberty {*}$corner_option $lib_dir/fakeram7_256x256.lib
-    # Behind the clock tree, repairs read the slow view with the slice's port budgets in it (see
-    # flow/budget_view.py), so that the top keeps its side of every slice port within its budget.
+    # From the clock tree on, the tree and the repairs read the slow view with the slice's port
+    # budgets and mean clock latency in it (see flow/budget_view.py), so that the top keeps its side
+    # of every slice port within its budget and clocks the slices' registers level with its own.
     set slice_view $slice_views/rse_slice_$corner_name.lib
     if {[info exists budget_view] && $budget_view && $corner eq "SS"} {
         set slice_view $slice_views/rse_slice_ss_budget.lib

@@ -136,3 +136,35 @@ registers are clocked at 422.9 to 429.0 ps and the engine's at 477.8 ps on
 average, a spread of 54.9 ps against 50 ps. The tree builder balances each
 slice's clock pin by the largest clock-tree path of its view (about 290 ps),
 while the slice's registers sit at about 230 ps on average behind the pin.
+
+Clock balance (R3)
+------------------
+
+The engine's tree had balanced each slice's clock pin by the largest
+clock-tree path of the slice's view (about 290 ps), while the slice's
+registers sit about 230 ps behind the pin on average, so OC2 found them
+clocked 54.9 ps ahead of the engine's. From commit 48f9702 the budget view
+gives both clock-tree paths the slice's mean latency (228.1 ps), and the tree,
+which already read that view, balances the registers on average.
+
+Release build R3 is that commit's engine, built by ``make engine_final`` in a
+clean clone of 69ab6b1 carrying the same change (the commit adds comments
+only), beside the slice of R2 (its GDS and sign-off run S3 taken over from
+R2; the slice's sources did not change). The top came out with 52,098 cells
+and a tree 37 ps shallower (engine registers at 440.5 ps on average, from
+477.8). On it:
+
+- the engine's whole sign-off gave ``SIGNOFF PASS`` (run S6, with ``--record`` and
+  ``-j 10``): setup +35.6 ps at SS, hold +13.8 ps, no pin over a limit, drop 1.01% (worst rail) against 1.5%, no router violation, no DRC marker beyond the rules that stock blocks break, mutants 96.7% and 90%, coverage 99.7% / 99.5% of lines and branches, power 363.7 mW;
+- flat timing (FT3) passed at SS and FF: setup +35.6 ps at SS, hold +13.7 ps
+  at FF, and every slice pin within its budget (worst margin 25.3 ps, an input
+  of ``u_slice3``);
+- the own checks (OC3) all passed: scan flush of every chain at both levels,
+  the four-state reset check, and every target, the clock insertion spread now
+  18.7 ps (421.8 to 431.1 ps at the slices' registers, 440.5 ps at the
+  engine's) against the 50 ps bound, the drop added over both levels
+  1.72% (VDD) and 1.70% (VSS), and 108,359 cells placed (130,922 routed, not judged).
+
+``make signoff`` from a clean checkout ran on R2 (commit 5952f4f), not on
+R3: R3's checks ran as the separate steps above.
+

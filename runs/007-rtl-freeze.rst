@@ -16,7 +16,8 @@ What the frozen RTL has been through
   (run S1) and again in the release run of commit 5952f4f (run S3).
 - The whole sign-off of the engine, flat timing of both levels, scan shift
   through every chain and the four-state reset check on the routed netlists
-  of that release run (runs S4, FT2, OC2; see the engine closure record).
+  of that release run and of R3 (runs S4, S5, S6, FT2, FT3, OC2, OC3; see the
+  engine closure record).
 
 ``INFLIGHT`` stays at 48, the depth that brings the placed engine nearest
 112,000 cells as the plan asks (runs P1, P2). The bench's workload run gives

@@ -29,6 +29,7 @@ T1       (trial) rse_engine   final, extracted   +21.7     0         +11.5     0
 T2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0        0         74.2%   52,587 (131,411 in all)
 R2       5952f4f rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
 R2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0        0         74.2%   52,587 (131,411 in all)
+R3       48f9702 rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.2%   52,098 (130,922 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -37,7 +38,9 @@ slice of R1; T1's sources were never committed (delay cells kept for hold
 repair and the routed ECO stage, without the budget view), and T2's equal
 commit 5952f4f. R2 is the release build, made by ``make -j 2 signoff`` in a
 clean clone of 5952f4f with an empty build folder; it reproduced T2 and the
-slice of R1 exactly. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+slice of R1 exactly. R3 is the engine of commit 48f9702 (the clock tree
+balanced to the slices' mean latency), built by ``make engine_final`` in a
+clean clone beside R2's slice. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -82,10 +85,16 @@ OC2         5952f4f both         own checks of R2 (scan tracer of 69ab6b1)      
                                                                                   (VDD) and 1.70% (VSS) added; placed
                                                                                   108,359; clock spread 54.9 ps over
                                                                                   the 50 ps bound
-S5          1ab6bed rse_engine   whole sign-off of R2 with pending renewed,       SIGNOFF PASS, 28 checks, 66 minutes;
-                                                                                  engine rows in ``signoff.csv``
-                                 ``--record``, ``-j 8``
+S5          1ab6bed rse_engine   whole sign-off of R2, pending renewed,           SIGNOFF PASS, 28 checks, 66 minutes;
+                                 ``--record``, ``-j 8``                           engine rows in ``signoff.csv``
 CI3         5952f4f both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 33 s (loaded)
+S6          48f9702 rse_engine   whole sign-off of R3, ``--record``, ``-j 10``    SIGNOFF PASS, 28 checks; engine rows
+                                                                                  of ``signoff.csv`` renewed
+FT3         48f9702 both         flat timing of R3 on sign-off's extraction       pass: setup +35.6 ps (SS), hold
+                                                                                  +13.7 ps (FF), budgets met (worst
+                                                                                  margin 25.3 ps)
+OC3         48f9702 both         own checks of R3                                 all pass; clock spread 18.7 ps;
+                                                                                  drop 1.72% (VDD) and 1.70% (VSS) added
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -1,19 +1,19 @@
 name,figure,value
 rse_engine,bench_column_cycles,6421
 rse_engine,bench_identifier_column_cycles,5935
-rse_engine,cell_area_um2,8064.01
+rse_engine,cell_area_um2,7996.84
 rse_engine,core_area_um2,103883
 rse_engine,die_area_um2,105364
 rse_engine,excepted_endpoints,336
 rse_engine,exceptions,14
-rse_engine,hold_slack_ns,0.013558
+rse_engine,hold_slack_ns,0.013771
 rse_engine,max_delays_ns,1
 rse_engine,period_ns,1
-rse_engine,power_mw,363.919
-rse_engine,setup_slack_ns,0.021167
+rse_engine,power_mw,363.731
+rse_engine,setup_slack_ns,0.035632
 rse_engine,synth_cells,40188
 rse_engine,timed_endpoints,48440
-rse_engine,wire_length_um,1.02528e+06
+rse_engine,wire_length_um,1.02383e+06
 rse_slice,bench_column_cycles,6421
 rse_slice,bench_identifier_column_cycles,5935
 rse_slice,cell_area_um2,3487.07

@@ -168,3 +168,9 @@ and a tree 37 ps shallower (engine registers at 440.5 ps on average, from
 ``make signoff`` from a clean checkout ran on R2 (commit 5952f4f), not on
 R3: R3's checks ran as the separate steps above.
 
+The targets check now takes the placed count from each level's placement
+report, as the requirement counts cells, and prints the routed count beside
+it. It was seen to fail on two bad inputs: an engine report whose total did
+not add up with four slices (not judged), and one with 135,000 cells placed
+(+20.5%, failed).
+

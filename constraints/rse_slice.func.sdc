@@ -28,9 +28,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
 
 # Port budgets
-# These are the slice's port budgets pending the measured worst of the four placements.
-# Every port is registered at the slice edge, and the top's registers sit one band crossing away,
-# so each side of the boundary gets 60% of the period.
+# The slice is built to 600 ps outside every port, which covers the budget of each interface as
+# measured in the four placements (signoff/rse_slice.budgets.toml).
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs

@@ -160,6 +160,10 @@ puts $summary [format "%-6s %-6s %12s %12s %12s %12s" mode corner setup_wns_ps s
 set budget_report [open $report_dir/budgets.rpt w]
 puts $budget_report [format "%-6s %-9s %-7s %10s %10s %10s  %s" mode slice side outside_ps budget_ps margin_ps port]
 
+# Worst outside delay of each interface over the four copies, which sets its budget
+set interface_report [open $report_dir/interfaces.rpt w]
+puts $interface_report [format "%-6s %-10s %-7s %10s %10s %10s  %s" mode interface side outside_ps budget_ps margin_ps port]
+
 read_verilog $slice_netlist
 read_verilog $engine_netlist
 
@@ -195,6 +199,7 @@ foreach mode $modes {
     set period [get_property [get_clocks clk] period]
     set uncertainty [expr {[dict exists $::setup_uncertainty clk] ? [dict get $::setup_uncertainty clk] : 0.0}]
     puts $budget_report [format "%-6s %-9s %-7s %10.1f" $mode all setup_uncertainty $uncertainty]
+    set interfaces {}
     foreach slice $slices {
         set mean [mean_arrival $slice clk]
         foreach side {input output} {
@@ -214,6 +219,11 @@ foreach mode $modes {
                     set outside [expr {$period + $mean - $uncertainty - $time}]
                 }
                 set margin [expr {1000.0 * $budget - $outside}]
+                set interface [lindex [split $port _] 0]_
+                set key [list $interface $side]
+                if {![dict exists $interfaces $key] || $outside > [lindex [dict get $interfaces $key] 0]} {
+                    dict set interfaces $key [list $outside [expr {1000.0 * $budget}] $margin $slice/$port]
+                }
                 if {$margin < 0} {
                     lappend failures [format "%s %s: %s/%s %s %.1f ps over its budget of %.0f ps" \
                         $mode $corner $slice $port $side [expr {-$margin}] [expr {1000.0 * $budget}]]
@@ -232,9 +242,16 @@ foreach mode $modes {
         }
         puts $budget_report [format "%-6s %-9s %-7s %10.1f" $mode $slice clock $mean]
     }
+    foreach key [lsort [dict keys $interfaces]] {
+        lassign $key interface side
+        lassign [dict get $interfaces $key] outside budget margin port
+        puts $interface_report [format "%-6s %-10s %-7s %10.1f %10.1f %10.1f  %s" \
+            $mode $interface $side $outside $budget $margin $port]
+    }
 }
 close $summary
 close $budget_report
+close $interface_report
 
 set verdict [open $report_dir/verdict.rpt w]
 if {[llength $failures] == 0} {

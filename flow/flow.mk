@@ -118,9 +118,11 @@ $(SLICE_ABSTRACT)/rse_slice_%.lib: $(SLICE_ABSTRACT)/inputs.sha256
 	$(call run_layout,flow/slice/timing_view.tcl,$(SLICE_ABSTRACT)/timing_view_$*.log)
 
 # Budget view for the engine's repairs behind the clock tree (generated, never committed)
-$(SLICE_ABSTRACT)/rse_slice_ss_budget.lib: $(SLICE_ABSTRACT)/rse_slice_ss.lib flow/budget_view.py signoff/rse_slice.toml \
+SLICE_BUDGETS ?= signoff/rse_slice.budgets.toml
+
+$(SLICE_ABSTRACT)/rse_slice_ss_budget.lib: $(SLICE_ABSTRACT)/rse_slice_ss.lib flow/budget_view.py $(SLICE_BUDGETS) \
 		signoff/rse_slice.limits.toml
-	$(PYTHON) flow/budget_view.py --view $(SLICE_ABSTRACT)/rse_slice_ss.lib --configuration signoff/rse_slice.toml \
+	$(PYTHON) flow/budget_view.py --view $(SLICE_ABSTRACT)/rse_slice_ss.lib --budgets $(SLICE_BUDGETS) \
 		--limits signoff/rse_slice.limits.toml --out $@
 
 slice_abstract: $(SLICE_VIEWS) $(SLICE_ABSTRACT)/rse_slice_ss_budget.lib
@@ -241,7 +243,7 @@ engine_gds: $(ENGINE_BUILD)/gds/rse_engine.gds
 # and parasitics. A slack below zero or a slice port outside its budget fails it.
 FLAT_SLICE_RUN ?= build/signoff/rse_slice
 FLAT_ENGINE_RUN ?= build/signoff/rse_engine
-FLAT_BUDGETS ?= signoff/rse_slice.toml
+FLAT_BUDGETS ?= $(SLICE_BUDGETS)
 FLAT_DIR ?= build/flat_timing
 
 .PHONY: flat_timing flat_timing_ss flat_timing_ff

@@ -1,4 +1,4 @@
-include = "signoff/rse_slice.limits.toml"
+include = ["signoff/rse_slice.limits.toml", "signoff/rse_slice.budgets.toml"]
 design = "designs/rse_slice.json"
 
 [[macro]]
@@ -21,27 +21,6 @@ sdc = ["constraints/rse_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rse_slice.shift.sdc"]
-
-# Port budgets of the slice. Every slice port is registered at its edge, and the
-# top drives and samples it from registers across one band crossing, so each side
-# of the crossing gets 60% of the period until the four placements are measured.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# In shift mode each side gets half the period, which covers the engine's 4 ns scan port budgets
-# and its wires to the slice pins.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
 
 [files]
 synth = "build/rse_slice/synth/rse_slice.v"

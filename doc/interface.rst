@@ -58,10 +58,11 @@ Commands and batches
 A command describes one column: its row count ``n`` (1 to 4,096), its digit
 count ``D`` (1 to 4, so keys of 8 to 32 bits), and whether it starts and ends
 a batch. A batch is one or more columns with the same ``n``, given from the
-least significant column to the most significant. Each column is sorted by a
-stable LSD radix sort on digits ``key[7:0]`` to ``key[8D-1:8D-8]``, starting
-from the permutation that the previous column of the batch left. The first
-column starts from the identity. After the column with the end flag the engine
+least significant column to the most significant. Each column is sorted
+stably by the field ``key[8D-1:0]`` of its keys, in the order that its
+``DESCENDING`` and ``SIGNED`` bits select (see Column order), starting from the
+permutation that the previous column of the batch left. The first column
+starts from the identity. After the column with the end flag the engine
 streams the batch's permutation: position ``p`` holds the row that is ``p``-th
 in the sorted order.
 
@@ -103,8 +104,108 @@ consumed up to its ``col_last`` without a length check, so it never sets
 ``LAST_EARLY`` or ``LAST_LATE``.
 
 The end flag of a sorted column closes the batch, and its permutation is then
-streamed. A one-column batch has both flags. The digit count and the two flag
-bits may differ from column to column.
+streamed. A one-column batch has both flags. The digit count, ``DESCENDING``
+and ``SIGNED`` may differ from column to column.
+
+Column order
+------------
+
+A column's rows are compared by the field ``v = key[8D-1:0]`` of their keys,
+and bits 31 to ``8D`` are ignored. Without ``SIGNED`` the field is an unsigned
+number from 0 to ``2^8D - 1``. With ``SIGNED`` it is a two's complement number
+from ``-2^(8D-1)`` to ``2^(8D-1) - 1``, so ``key[8D-1]`` is its sign. The rows
+are put in ascending order of that number, or in descending order with
+``DESCENDING``.
+
+========== ======== ==============================================
+DESCENDING SIGNED   Order of ``key[8D-1:0]``
+========== ======== ==============================================
+0          0        ascending, unsigned
+1          0        descending, unsigned
+0          1        ascending, two's complement
+1          1        descending, two's complement
+========== ======== ==============================================
+
+Rows whose fields are equal keep the order they had before the column: the
+order that the previous column left, or row order in a batch's first column.
+This holds in both directions, so a descending column is stable too, and it
+is not the reverse of the ascending column when keys tie. A batch's
+permutation thus orders the rows by its last column, each column in its own
+order, and rows that are equal in every column by row index.
+
+The eight rows below form one 32-bit column (``D`` = 4), two rows for each of
+four keys. Each setting of the two bits is a one-column batch of its own,
+for example COMMAND 0x00333007 with both set.
+
+==== ============== =================
+Row  Key            Signed value
+==== ============== =================
+0    0x80000000     -2,147,483,648
+1    0xFFFFFFFF     -1
+2    0x00000000     0
+3    0x7FFFFFFF     2,147,483,647
+4    0xFFFFFFFF     -1
+5    0x00000000     0
+6    0x80000000     -2,147,483,648
+7    0x7FFFFFFF     2,147,483,647
+==== ============== =================
+
+========== ======== ================================
+DESCENDING SIGNED   Permutation, position 0 first
+========== ======== ================================
+0          0        2, 5, 3, 7, 0, 6, 1, 4
+1          0        1, 4, 0, 6, 3, 7, 2, 5
+0          1        0, 6, 1, 4, 2, 5, 3, 7
+1          1        3, 7, 2, 5, 1, 4, 0, 6
+========== ======== ================================
+
+With both bits set 0x7FFFFFFF comes first and 0x80000000 last, and each pair of
+equal keys stays in row order (3 before 7, 2 before 5). Reversing the
+ascending signed permutation would give 7, 3, 5, 2, 4, 1, 6, 0 instead.
+
+In shorter columns the sign is the top bit of the field. The 8-bit column
+below (``D`` = 1) has upper bits set in row 4, which are ignored, so rows 1
+and 4 tie. In the 16-bit column (``D`` = 2) only ``key[15]`` is a sign, so
+0x0080 in rows 1 and 5 is 128, one more than 0x007F in row 4.
+
+==== ============= ========= ============= =========
+Row  8-bit column  Value     16-bit column Value
+==== ============= ========= ============= =========
+0    0x00000005    5         0x00008000    -32,768
+1    0x00000080    -128      0x00000080    128
+2    0x000000FF    -1        0x0000FFFF    -1
+3    0x0000007F    127       0x00007FFF    32,767
+4    0xABCD0080    -128      0x0000007F    127
+5    0x00000000    0         0xFFFF0080    128
+==== ============= ========= ============= =========
+
+============== ===================== =============================
+Column         ``SIGNED``            ``DESCENDING`` and ``SIGNED``
+============== ===================== =============================
+8-bit          1, 4, 2, 5, 0, 3      3, 0, 5, 2, 1, 4
+16-bit         0, 2, 4, 1, 5, 3      3, 1, 5, 4, 2, 0
+============== ===================== =============================
+
+The two bits may change from column to column within a batch. Below, a batch of
+six rows orders a signed 16-bit group ascending and, within each group, an
+8-bit score descending. The score is the less significant column, so it
+comes first: COMMAND 0x00110005 (``DESCENDING``, start) with the scores, then
+0x00221005 (``SIGNED``, end) with the groups.
+
+==== ========================= =========================
+Row  Column 0, score (8-bit)   Column 1, group (16-bit)
+==== ========================= =========================
+0    0x10                      0x0002 (2)
+1    0x30                      0xFFFF (-1)
+2    0x50                      0x0002 (2)
+3    0x30                      0xFFFF (-1)
+4    0x20                      0x0000 (0)
+5    0x50                      0x0002 (2)
+==== ========================= =========================
+
+Column 0 leaves 2, 5, 1, 3, 4, 0, and the batch's permutation is 1, 3, 4, 2,
+5, 0. Rows 1 and 3 tie in both columns, as do rows 2 and 5, and each pair
+stays in row order.
 
 Permutation stream
 ------------------
@@ -137,17 +238,22 @@ Address   Name      Access Use
 COMMAND
 ~~~~~~~
 
-====== ============ ============================================================
-Bits   Field        Meaning
-====== ============ ============================================================
-11:0   ``ROWS``     ``n - 1``
-13:12  ``DIGITS``   ``D - 1``
-16     ``START``    the column starts a batch
-17     ``END``      the column ends a batch
-21:20  ``FLAGS``    reserved for descending (bit 20) and signed (bit 21) columns;
-                    carried to every slice and not yet acted on
-others              ignored
-====== ============ ============================================================
+====== ============== ==========================================================
+Bits   Field          Meaning
+====== ============== ==========================================================
+11:0   ``ROWS``       ``n - 1``
+13:12  ``DIGITS``     ``D - 1``
+16     ``START``      the column starts a batch
+17     ``END``        the column ends a batch
+20     ``DESCENDING`` the column is sorted in descending order
+21     ``SIGNED``     the column's keys are two's complement numbers
+others                ignored
+====== ============== ==========================================================
+
+``DESCENDING`` and ``SIGNED`` (see Column order) take effect with the
+descending and signed change, which is delivered as an ECO of the frozen
+slice. The frozen slice carries both bits to every lane and ignores them, so
+until the ECO every column is sorted ascending and unsigned.
 
 A write to COMMAND is refused with ``apb_pslverr`` when ``STATUS.READY`` is
 low (``BLOCKED`` is set) or, with ``READY`` high, when ``STATUS.FREE`` is zero
@@ -290,7 +396,7 @@ Port                     Dir   Use
 ``ctl_rows[12:0]``       in    row count ``n`` of the batch, 1 to 4,096
 ``ctl_rbuf``             in    permutation buffer that the sweep reads
 ``ctl_identity``         in    the sweep reads the identity instead of a buffer
-``ctl_flags[1:0]``       in    the command's reserved flags, unread until the descending and signed change
+``ctl_flags[1:0]``       in    the column's ``DESCENDING`` (bit 0) and ``SIGNED`` (bit 1) bits
 ``ctl_slice[1:0]``       in    the slice's place, tied at each instance
 ``ctl_done[1:0]``        out   lane ``j`` has finished the phase, or is idle
 ======================== ===== =====================================================================
@@ -302,6 +408,11 @@ lane ``j`` has finished, and the sequencer ignores it for six cycles after
 the count and scatter phases lane ``j`` sweeps positions
 ``p = 1024 ctl_slice + 512 j + i`` for every ``i`` from 0 with ``p < n``. In
 the prefix and output phases the lanes are idle and done.
+
+In the count and scatter phases each lane takes digit ``ctl_digit`` of a key
+as its bucket. With ``ctl_flags[0]`` set it inverts all eight bits of the
+digit, and with ``ctl_flags[1]`` set it inverts bit 7 of the digit when
+``ctl_digit`` equals ``ctl_digits``. The frozen slice reads neither bit.
 
 Gather requests and returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

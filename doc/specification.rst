@@ -2,14 +2,15 @@ Caribou-RSE specification
 =========================
 
 Caribou-RSE sorts a batch of up to 4,096 rows by up to eight key columns and
-returns the row permutation. Each column is sorted by a stable
-least-significant-digit radix sort with 8-bit digits, so a 32-bit column takes
-four digit passes, and the permutation is the only state carried from one
-column to the next. Keys arrive on a 128-bit stream from the west, the
-permutation leaves on a 128-bit stream to the east, and software queues one
-command per column over APB from the south. What is visible at the ports and
-registers is defined in the Caribou-RSE interface document. This document
-describes how the engine is built, and why.
+returns the row permutation. Each column is sorted, ascending or descending
+and as unsigned or signed keys, by a stable least-significant-digit radix sort
+with 8-bit digits, so a 32-bit column takes four digit passes, and the
+permutation is the only state carried from one column to the next. Keys
+arrive on a 128-bit stream from the west, the permutation leaves on a 128-bit
+stream to the east, and software queues one command per column over APB from
+the south. What is visible at the ports and registers is defined in the
+Caribou-RSE interface document. This document describes how the engine is
+built, and why.
 
 The engine is a top level, ``rse_engine``, and one hardened partition,
 ``rse_slice``, placed four times (``u_slice0`` to ``u_slice3``, west to east).
@@ -80,7 +81,8 @@ done.
    cleared at the same time (64 cycles).
 2. Count sweep, for digit ``k``. Every lane reads its positions in order,
    sends one gather request per row to the hub, and on each return extracts
-   ``key[8k+7:8k]`` and increments that bucket's counter. In both sweeps of
+   digit ``k`` (``key[8k+7:8k]``, inverted where the column's flags ask for
+   it) and increments that bucket's counter. In both sweeps of
    digit 0 of a batch's first column a lane uses the identity (``p`` itself) as
    the row and reads no buffer.
 3. Prefix. The top reads the eight lanes' counters four buckets at a time,
@@ -188,11 +190,13 @@ scatter sweep the counter's old value is the row's target position, and the
 head retires only with a scatter credit (8 per lane).
 
 The digit extraction is a small block of its own between the head and the
-counter unit, because the descending and signed change will modify it. The
-command's two reserved bits reach it as ``ctl_flags[1:0]``, with the digit
-index and the column's digit count, and the top holds all of them steady for a
-whole column. Spare gates are placed beside it, and its path keeps at least
-50 ps of setup slack so the change fits in place.
+counter unit. It selects digit ``ctl_digit`` of the key and applies the
+column's DESCENDING and SIGNED bits, which reach it as ``ctl_flags[1:0]``
+with the digit count on ``ctl_digits`` (see Descending and signed columns).
+The top holds all of them steady for a whole column. The frozen slice ignores
+the two bits, and the change is made in place as an ECO, so spare gates are
+placed beside the extraction and its path keeps at least 50 ps of setup
+slack.
 
 Crossbars and the gather round trip
 -----------------------------------
@@ -363,3 +367,84 @@ band to each slice's clock pin and balances the slices' mean register latency
 behind the pin (about 228 ps at SS, from their timing views) against the band's
 registers. SRAM clock pins hang on
 the register tree at both levels.
+
+Descending and signed columns
+-----------------------------
+
+Two bits of each command choose the order of its column, DESCENDING (bit 20)
+and SIGNED (bit 21). The Caribou-RSE interface defines the order they give,
+with examples, under Column order. Both act in the digit extraction of
+every lane and nowhere else, so counting, the prefix sum and the scatter are
+those of an ascending column. The bits reach each slice as ``ctl_flags[0]``
+(DESCENDING) and ``ctl_flags[1]`` (SIGNED).
+
+The extraction transforms digit ``k`` of a column of ``D`` digits as below,
+where ``d`` is ``key[8k+7:8k]``. The top digit is digit ``D - 1``, the one for
+which ``ctl_digit`` equals ``ctl_digits``. SIGNED therefore flips ``key[7]``
+in an 8-bit column, ``key[15]`` in a 16-bit column and ``key[31]`` in a
+32-bit column.
+
+=================== ================== ================== =============================
+Flags               Digits below top   Top digit          Field ``v = key[8D-1:0]``
+=================== ================== ================== =============================
+none                ``d``              ``d``              ``v``
+DESCENDING          ``d ^ 0xFF``       ``d ^ 0xFF``       ``v ^ (2^8D - 1)``
+SIGNED              ``d``              ``d ^ 0x80``       ``v ^ 2^(8D-1)``
+both                ``d ^ 0xFF``       ``d ^ 0x7F``       ``v ^ (2^(8D-1) - 1)``
+=================== ================== ================== =============================
+
+Because each pass sorts stably by its transformed digit, the column comes out
+in ascending order of the transformed field ``u``, the last column of the
+table. Inverting all ``8D`` bits gives ``u = 2^8D - 1 - v``, which is exactly
+the unsigned order reversed. Inverting the top bit alone gives
+``u = s + 2^(8D-1)`` for the two's complement value ``s`` of the field, which
+maps ``-2^(8D-1)`` to ``2^(8D-1) - 1`` onto ``0`` to ``2^8D - 1`` in order.
+Both together give ``u = 2^(8D-1) - 1 - s``, descending signed order. Each
+transform is one to one, so two rows tie after it exactly when their fields
+tie before it, and tied rows keep their earlier order as in an ascending
+column. A descending column is therefore stable as well, and it is not the
+reverse of the ascending one when keys tie. Bits 31 to ``8D`` never reach
+the extraction's output.
+
+For the 32-bit keys of the interface's first example, with both bits set:
+
+============== ================= ================ ============= ===============
+Key            Signed value      ``u``            Digit 3       Digits 2 to 0
+============== ================= ================ ============= ===============
+0x7FFFFFFF     2,147,483,647     0x00000000       0x00          0x00
+0x00000000     0                 0x7FFFFFFF       0x7F          0xFF
+0xFFFFFFFF     -1                0x80000000       0x80          0x00
+0x80000000     -2,147,483,648    0xFFFFFFFF       0xFF          0xFF
+============== ================= ================ ============= ===============
+
+Sorted ascending by ``u``, the largest signed key comes first and the
+smallest last.
+
+The masks depend on ``ctl_flags``, ``ctl_digit`` and ``ctl_digits`` alone,
+which are steady for a whole phase, so they are formed off the key path and
+the key path gains one XOR2 per digit bit. Each lane needs nine XOR2 (eight on
+the digit, one for the top bit's mask), two XNOR2 and an AND2 to compare
+``ctl_digit`` with ``ctl_digits``, and an AND2 for SIGNED. The spare gates
+placed beside each lane's extraction are ten XOR2, two XNOR2, four AND2, two
+NAND2, two NOR2 and two inverters, with a tie cell, so the change fits in
+them. The digit path had 375.1 ps of setup slack after placement and repair
+in release build R2, on estimated parasitics, well above the 50 ps kept for
+it. Its routed slack is not reported on its own.
+
+The flags move a row to another bucket but change neither how many rows a
+lane gathers nor the work for each row, so every phase has the same steps.
+The scatter targets do move, and with them the order of the rows in the later
+passes and the conflicts at the banks and permutation macros, so one set of
+keys can take a few tens of cycles more or fewer than it does ascending. On
+random keys the transform is one to one and the transformed keys are random
+as well. The throughput model (seed 1, ``INFLIGHT`` 48) gives 6,360 cycles for
+a descending signed random 32-bit column against 6,359 ascending, and over
+seeds 1 to 6 both lie between 6,320 and 6,393 cycles. The 7,500-cycle target
+is therefore expected to hold for every flag setting, and the testbench's
+figure for the descending signed workload will be measured on the changed
+slice.
+
+The change is delivered as an ECO of the frozen, routed slice. Until it is
+in, the slice carries both bits to every lane and ignores them, so every
+column is sorted ascending and unsigned. The frozen design's test cases
+expect the bits ignored, so the change has test cases of its own.

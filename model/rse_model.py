@@ -20,6 +20,10 @@ ERROR_NAMES = {
 MAX_ROWS = 4096
 KEYS_PER_BEAT = 4
 
+# COMMAND bits 20 and 21, as ctl_flags[1:0]
+DESCENDING = 1 << 0
+SIGNED = 1 << 1
+
 
 def command_word(rows, digits, start=False, end=False, flags=0):
     if not 1 <= rows <= MAX_ROWS:
@@ -70,7 +74,31 @@ def column_beats(keys, rows=None, beats=None):
     return column
 
 
-def sort_column(permutation, keys, digits):
+def sort_value(key, digits, flags=0):
+    """The key field as the engine orders it, ascending and unsigned.
+
+    DESCENDING inverts every digit and SIGNED the top bit of digit
+    digits - 1, which is what the digit extraction does one digit at a time.
+    """
+    width = 8 * digits
+    value = key & ((1 << width) - 1)
+    if flags & DESCENDING:
+        value ^= (1 << width) - 1
+    if flags & SIGNED:
+        value ^= 1 << (width - 1)
+    return value
+
+
+def extract_digit(key, digit, digits, flags=0):
+    value = (key >> (8 * digit)) & 0xFF
+    if flags & DESCENDING:
+        value ^= 0xFF
+    if flags & SIGNED and digit == digits - 1:
+        value ^= 0x80
+    return value
+
+
+def sort_column(permutation, keys, digits, flags=0):
     """Stable LSD radix sort of one column, one 8-bit digit per pass.
 
     Each pass counts the digits, turns the counts into start offsets and
@@ -78,10 +106,9 @@ def sort_column(permutation, keys, digits):
     """
     n = len(permutation)
     for k in range(digits):
-        shift = 8 * k
         counts = [0] * 256
         for row in permutation:
-            counts[(keys[row] >> shift) & 0xFF] += 1
+            counts[extract_digit(keys[row], k, digits, flags)] += 1
 
         offsets = [0] * 256
         total = 0
@@ -91,29 +118,38 @@ def sort_column(permutation, keys, digits):
 
         result = [0] * n
         for row in permutation:
-            d = (keys[row] >> shift) & 0xFF
+            d = extract_digit(keys[row], k, digits, flags)
             result[offsets[d]] = row
             offsets[d] += 1
         permutation = result
     return permutation
 
 
-def sort_batch(columns, digit_counts, n):
+def sort_batch(columns, digit_counts, n, flags=None):
     """Permutation of one batch: columns from least to most significant."""
     if len(columns) != len(digit_counts):
         raise ValueError("one digit count per column")
+    if flags is None:
+        flags = [0] * len(columns)
+    if len(flags) != len(columns):
+        raise ValueError("one FLAGS value per column")
     permutation = list(range(n))
-    for keys, digits in zip(columns, digit_counts):
+    for keys, digits, column_flags in zip(columns, digit_counts, flags):
         if len(keys) < n:
             raise ValueError("column shorter than n")
-        permutation = sort_column(permutation, keys, digits)
+        permutation = sort_column(permutation, keys, digits, column_flags)
     return permutation
 
 
 class Engine:
-    """Batch and error rules of the engine, one command at a time."""
+    """Batch and error rules of the engine, one command at a time.
 
-    def __init__(self):
+    The frozen slice carries FLAGS but sorts every column ascending and
+    unsigned, and so does this model unless use_flags is set.
+    """
+
+    def __init__(self, use_flags=False):
+        self.use_flags = use_flags
         self.state = "idle"
         self.rows = 0
         self.permutation = None
@@ -152,7 +188,8 @@ class Engine:
         keys = [k for beat in beats for k in beat][:n]
         if self.permutation is None:
             self.permutation = list(range(n))
-        self.permutation = sort_column(self.permutation, keys, command["digits"])
+        flags = command["flags"] if self.use_flags else 0
+        self.permutation = sort_column(self.permutation, keys, command["digits"], flags)
         if command["end"]:
             self.permutations.append(self.permutation)
             self.permutation = None
@@ -208,7 +245,7 @@ class Engine:
         return self.permutations, self.errors
 
 
-def run(commands):
-    engine = Engine()
+def run(commands, use_flags=False):
+    engine = Engine(use_flags)
     permutations, errors = engine.run(commands)
     return permutations, errors, engine.outcomes

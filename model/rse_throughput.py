@@ -25,8 +25,13 @@ plain stable sort at the end of every digit.
 
 import argparse
 import collections
+import os
 import random
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rse_model import sort_value  # noqa: E402
 
 ROWS = 4096
 LANES = 8
@@ -245,7 +250,9 @@ def stable_pass(permutation, keys, digit):
     return sorted(permutation, key=lambda row: (keys[row] >> shift) & 0xFF)
 
 
-def run_column(permutation, keys, inflight, digits=4):
+def run_column(permutation, keys, inflight, digits=4, flags=0):
+    # The digit extraction's inversions, applied to the whole key at once
+    keys = [sort_value(key, digits, flags) for key in keys]
     lanes = [Lane(i, POSITIONS_PER_LANE, inflight) for i in range(LANES)]
     phases = [("copy", (ROWS + 15) // 16 + COPY_PIPELINE)]
     sweep_cycles = 0
@@ -281,7 +288,7 @@ def random_keys(rng):
     return [rng.getrandbits(32) for _ in range(ROWS)]
 
 
-def format_report(columns, seed):
+def format_report(columns, seed, flags):
     width = 14
     header = "%-18s" % "phase" + "".join("%*s" % (width, label) for label, _ in columns)
     rule = "-" * len(header)
@@ -305,6 +312,9 @@ def format_report(columns, seed):
         "x2 as the second of two identifier columns. Rows per cycle is the mean",
         "over the count and scatter sweeps, peak 8.",
     ]
+    if flags:
+        lines.append("FLAGS %d (descending %d, signed %d) on every column." %
+                     (flags, flags & 1, flags >> 1))
     return "\n".join(lines) + "\n"
 
 
@@ -312,6 +322,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Column cycles of the Caribou-RSE engine.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inflight", type=int, nargs="+", default=[16, 32, 48])
+    parser.add_argument("--flags", type=int, choices=range(4), default=0,
+                        help="COMMAND FLAGS of every column (1 descending, 2 signed)")
     parser.add_argument("--output", help="write the table to this file as well")
     args = parser.parse_args(argv)
 
@@ -322,20 +334,26 @@ def main(argv=None):
 
     columns = []
     for inflight in args.inflight:
-        columns.append(("INFLIGHT %d" % inflight, run_column(start, keys, inflight)))
+        columns.append(("INFLIGHT %d" % inflight,
+                         run_column(start, keys, inflight, flags=args.flags)))
 
-    first = random_keys(rng)
+    first = [sort_value(key, 4, args.flags) for key in random_keys(rng)]
     after_first = list(range(ROWS))
     for digit in range(4):
         after_first = stable_pass(after_first, first, digit)
     identifier = list(range(ROWS))
-    columns.append(("identifier", run_column(after_first, identifier, 32)))
+    columns.append(("identifier", run_column(after_first, identifier, 32, flags=args.flags)))
 
-    # After an identifier column the permutation is the identity again, and
-    # the eight lanes scatter digit 1 in lockstep.
-    columns.append(("identifier x2", run_column(list(range(ROWS)), identifier, 32)))
+    # After an identifier column the permutation is the identity again (the
+    # reverse with DESCENDING), and the eight lanes scatter digit 1 in lockstep.
+    ordered = [sort_value(row, 4, args.flags) for row in identifier]
+    after_identifier = list(range(ROWS))
+    for digit in range(4):
+        after_identifier = stable_pass(after_identifier, ordered, digit)
+    columns.append(("identifier x2", run_column(after_identifier, identifier, 32,
+                                                flags=args.flags)))
 
-    report = format_report(columns, args.seed)
+    report = format_report(columns, args.seed, args.flags)
     sys.stdout.write(report)
     if args.output:
         with open(args.output, "w") as handle:

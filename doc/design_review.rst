@@ -5,10 +5,12 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, each hunting one kind of failure: ordinary
 operation, limits and errors, and budgets. A second review of the plan later
 worked four more cases through it (S1 to S4), and S5 was found in the first
-whole-engine simulations and reviewed the same way. Each row gives the failing case,
-its severity, the fix or the reason for none, and the test or run that covers
-it. Bench runs are named by their plusargs (``test=far``), layout and sign-off
-runs by their row in the runs table.
+whole-engine simulations and reviewed the same way. The descending and
+signed change was given the same review before its RTL, by a reviewer who had
+only the requirements, the specification and the change (rows E1 onward).
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=far``), layout and sign-off runs by their row in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,176 @@ runs by their row in the runs table.
        reads eight distinct macros and is reordered in the slice.
      - ``test=identity`` (two identifier columns in a batch, ``FIGURE
        identifier_column_cycles``), 5,935 cycles in run B1.
+   * - E1
+     - serious
+     - The frozen slice reads neither ``ctl_flags`` nor ``ctl_digits`` (R7
+       let them stay unread), so synthesis can have removed their edge
+       registers and every net toward the lanes, and the spare list holds no
+       flop. A 16-bit signed column then finds nothing in the slice that knows
+       digit 1 is the top one, and driving the spares straight from the pins
+       would break the rule that every slice input is registered at the edge.
+     - Before the ECO is planned, the four registers are looked up by name in
+       the frozen routed netlist. If they are gone, the ECO adds four scan
+       flops per slice as new cells beside the ``ctl_`` pins, each with its
+       synchronous reset through a spare AND2 (two are left in each lane after
+       the masks), hung on the nearest leaf of the clock tree and stitched into
+       one of the slice's chains. The chain lengths, the scan shift simulation
+       and the chain check then change with them, and the specification must
+       say that the bits reach the lanes only after the ECO.
+     - The ECO's equivalence check. The scan shift simulation through every
+       chain and the four-state reset simulation, both on the ECO's netlist.
+       The ECO's flat timing (setup and hold into the new flops).
+   * - E2
+     - serious
+     - The interface holds the ``ctl_`` inputs only from ``ctl_start`` to the
+       end of a phase, and nothing in the frozen engine observes
+       ``ctl_flags`` or ``ctl_digits``. A top that changes them between the
+       count and scatter sweeps of one digit, or loads them from the command
+       whose column is being staged, therefore passes every frozen test. An
+       8-bit DESCENDING column with keys 0x00 (row 0) and 0x01 (row 1) is
+       then counted into buckets 0xFF and 0xFE but scattered into buckets 0x00
+       and 0x01, whose offsets are both 0, and both rows land in position 0.
+       The top stays as it is, so such a fault could not be mended by the ECO.
+     - The interface must state that ``ctl_flags`` and ``ctl_digits`` carry
+       the bits of the column being sorted and stay steady from its first
+       clear phase to the end of its last scatter sweep. The specification's
+       Lanes section must not count ``ctl_digit`` among the values held for a
+       whole column, since it changes with each digit. This is checked on the
+       frozen engine before the ECO, with a bench assertion at every slice's
+       ports against the sorting column's command.
+     - ``test=mixed`` (flags and digit count differ in every column, the
+       source always offering so that the next column is staged during each
+       sort, a refused command between two columns) with that assertion, on
+       the frozen engine and on the ECO's.
+   * - E3
+     - moderate
+     - The 50 ps kept on the digit path is less than one spare XOR2 stage at
+       SS. In the kit's SS library (0.63 V, 100 C, RVT) an XOR2xp5 takes about
+       57 ps into 2 fF and 95 ps into 5 fF, and an XOR2x1 61 ps into 5 fF. The
+       375.1 ps figure comes from placement with estimated parasitics in
+       release build R2, not from the routed database that the ECO edits, and
+       names neither start nor end. The new mask path (a ``ctl_`` register,
+       XNOR2, AND2, AND2 and XOR2 ahead of the key's XOR2) has no figure at
+       all. A routed slack of 60 ps would meet the stated rule and fail after
+       the ECO.
+     - The specification names the path (head pointer and head key registers
+       through the extraction to the counter macro's read address, the bypass
+       compare and the scatter registers) and gives its routed slack on the
+       frozen database at SS with 5% OCV and the 10% SRAM derate. The reserve
+       becomes one spare XOR2 driving the digit net's load plus the detour,
+       about 100 ps, and the spares' drive strength is stated. The mask path
+       is timed in one cycle, or gets a multicycle path whose written reason
+       is that the ``ctl_`` inputs hold for the column (E2) and the first
+       extraction comes a gather round trip after ``ctl_start``.
+     - The ECO's flat timing before and after the ECO, with the extraction's
+       endpoints reported on their own, setup at SS and hold at FF.
+   * - E4
+     - moderate
+     - Each digit bit must be inverted ahead of every load it has: the counter
+       macro's read address, the compare that bypasses the two most recent
+       writes, and the field select. If synthesis merged the digit select into
+       the head mux or the compare, or repair cloned its driver, there is no
+       single net to cut. With the XOR on the macro address alone, two
+       consecutive rows with key 0x00 in a descending column read word 0x3F,
+       but the bypass compares the raw digit, misses the pending write, and
+       one count is lost. Each lane has one XOR2 to spare for a cloned bit.
+     - The frozen netlist must show, for each lane and digit bit, one net that
+       reaches every load of the digit and nothing else. The XOR2 is inserted
+       at the root of that net, ahead of any repair buffer, so that the
+       existing buffers keep driving the loads. A bit without such a net takes
+       new XOR2 cells at each clone.
+     - The ECO's equivalence check. ``test=flags`` with runs of equal keys in
+       descending and signed columns, so that the bypass is used. The slew,
+       capacitance and fanout checks on the ECO's layout.
+   * - E5
+     - moderate
+     - In the frozen engine the top's paths to the ``ctl_flags`` and
+       ``ctl_digits`` pins end at pins with no check behind them, so their
+       setup was never repaired. After the ECO they must meet the slice's
+       input budget at ``u_slice0`` and ``u_slice3``, the slices farthest from
+       the sequencer, and the top may not change.
+     - The ECO's slice configuration gives these inputs the same budget as
+       ``ctl_digit``, and the frozen top's routed paths to them are timed
+       against it now, in all four placements. A path that misses it is
+       mended on the slice side, with the new flop beside its pin, or gets a
+       multicycle path with the written reason of E3.
+     - The ECO's flat timing and the port budget check in all four
+       placements.
+   * - E6
+     - moderate
+     - ``test=sizes`` sets both bits and expects ascending unsigned order, as
+       may any frozen test that writes reserved command bits. On the ECO's
+       netlist it fails. If the ECO's bench kept the frozen expectation
+       instead, a mutant that ignores the flags would survive it.
+     - The ECO's test patch makes the reference model apply the flags and
+       keeps every frozen test in the ECO's list with that expectation. The
+       frozen configuration keeps the old one, so that both databases still
+       pass. The ECO's records list the frozen tests that set bit 20 or 21.
+     - Every frozen bench run on the ECO's RTL and netlist, ``test=sizes``
+       among them. The ECO's mutants (a flag ignored, the flags swapped, the
+       top fixed at digit 3) must all be killed.
+   * - E7
+     - none
+     - Narrow columns. An 8-bit column has ``ctl_digits`` 0 and one digit,
+       ``ctl_digit`` 0, which is the top (``key[7]``). A 16-bit column has
+       ``ctl_digits`` 1 and digits 0 and 1 (``key[15]``), and a 24-bit column
+       ``ctl_digits`` 2 and digits 0 to 2 (``key[23]``). Keys 0x00800000,
+       0x007FFFFF, 0xFF000000, 0x00FFFFFF and 0x00000080 as a signed 24-bit
+       column give 0, 3, 2, 4, 1. A top fixed at digit 3 gives the unsigned
+       2, 4, 1, 0, 3, and bit 7 flipped in every digit gives 0, 3, 4, 2, 1.
+     - None. The comparison of ``ctl_digit`` with ``ctl_digits`` finds the
+       top in every case. The tests must still tell these orders apart.
+     - ``test=flags`` (each setting at 1 to 4 digits, bits above ``8D`` set,
+       bit 7 set in lower digits), with those sixteen bins in the ECO's
+       coverage.
+   * - E8
+     - none
+     - Flags that differ between the columns of one batch. Column 1 of the
+       interface's six-row batch starts from 2, 5, 1, 3, 4, 0 and sees
+       nothing else of column 0, because the counters are cleared before
+       every count sweep. The last extraction of a scatter sweep precedes its
+       write, and the sequencer moves on only once every write has landed.
+       The first extraction of a count sweep comes a gather round trip after
+       ``ctl_start``, so a cycle of lag between the slice's flag register and
+       ``ctl_start`` cannot mix two columns.
+     - None, provided the top meets E2.
+     - ``test=mixed``.
+   * - E9
+     - none
+     - An identifier column and the first column of a batch. In both sweeps
+       of digit 0 of a first column the row comes from the identity, but the
+       key is still gathered and transformed. A flagged column behaves as the
+       ascending column of its transformed keys, so a descending identifier
+       column is the ascending column of 0xFFFF minus the row. A lockstep
+       model of its scatter gives the same macro spread as ascending in both
+       digits, lane ``l`` to macro ``j ^ l`` in digit 1 as in S5.
+     - None.
+     - ``test=identity`` with a descending identifier column as the first
+       column of a batch, its column cycles recorded.
+   * - E10
+     - none
+     - Errors, aborts and resets in mid-column. A refused or discarded
+       command never reaches ``ctl_flags`` if the top meets E2. ``rst_n``
+       returns the sequencer to idle and the next batch brings its own bits,
+       and ``presetn`` alone leaves the running column and its bits alone. No
+       flag state outlives a column.
+     - None.
+     - ``test=errors``, ``test=core_reset`` and ``test=apb_reset`` with the
+       bits set on the aborted, the running and the following columns.
+   * - E11
+     - none
+     - Throughput. The transform is one to one, so a flagged column takes
+       exactly as long as the ascending column of its transformed keys, and
+       random keys stay random. The model gives 6,360 cycles against 6,359.
+     - None.
+     - ``test=workload_ds`` (``FIGURE column_cycles`` with both bits set) on
+       the ECO's netlist, under 7,500.
+   * - E12
+     - none
+     - Ties and the examples. Every example order was recomputed: the 32-bit
+       column in all four settings, the 8-bit and 16-bit signed columns, the
+       six-row batch, the specification's digit table, and the command words
+       0x00333007, 0x00110005 and 0x00221005. All match, and equal keys keep
+       row order in both directions.
+     - None.
+     - ``test=flags`` with the interface's examples as fixed cases.

@@ -85,3 +85,34 @@ check_targets: $(SLICE_BUILD)/report/summary.rpt $(ENGINE_BUILD)/report/summary.
 	$(PYTHON) scripts/check_targets.py --slice-build $(SLICE_BUILD) --engine-build $(ENGINE_BUILD) \
 		--slice-signoff $(SLICE_SIGNOFF) --engine-signoff $(ENGINE_SIGNOFF) --clock-report $(TARGETS_DIR)/clock.rpt \
 		$(addprefix --lef ,$(TARGET_LEFS))
+
+# Cells added by hold repair, the clock trees and the later repairs, by cause, at each level
+# Each earlier stage is listed in a session of its own, because a session holds one database.
+HOLD_DIR := $(CHECKS_BUILD)/hold_breakdown
+HOLD_SLICE_LISTS := $(foreach stage,stitch repair cts grt route,$(HOLD_DIR)/rse_slice/names_$(stage).txt)
+HOLD_ENGINE_LISTS := $(foreach stage,stitch repair cts grt route eco,$(HOLD_DIR)/rse_engine/names_$(stage).txt)
+
+.PHONY: hold_breakdown hold_breakdown_slice hold_breakdown_engine
+
+hold_breakdown: hold_breakdown_slice hold_breakdown_engine
+
+$(HOLD_SLICE_LISTS): export HOLD_LEVEL = slice
+$(HOLD_ENGINE_LISTS): export HOLD_LEVEL = engine
+$(HOLD_SLICE_LISTS) $(HOLD_ENGINE_LISTS): export HOLD_REPORT_DIR = $(@D)
+$(HOLD_SLICE_LISTS) $(HOLD_ENGINE_LISTS): export HOLD_STAGE = $(patsubst names_%.txt,%,$(@F))
+$(HOLD_SLICE_LISTS) $(HOLD_ENGINE_LISTS): FORCE
+	$(call run_layout,scripts/hold_breakdown.tcl,$(@:.txt=.log))
+
+hold_breakdown_slice: export HOLD_LEVEL = slice
+hold_breakdown_slice: export HOLD_STAGES = stitch repair cts grt route
+hold_breakdown_slice: export HOLD_REPORT_DIR = $(HOLD_DIR)/rse_slice
+hold_breakdown_engine: export HOLD_LEVEL = engine
+hold_breakdown_engine: export HOLD_STAGES = stitch repair cts grt route eco
+hold_breakdown_engine: export HOLD_REPORT_DIR = $(HOLD_DIR)/rse_engine
+hold_breakdown_slice hold_breakdown_engine: export HOLD_PLACED_STAGE = repair
+
+hold_breakdown_slice: $(HOLD_SLICE_LISTS)
+	$(call run_layout,scripts/hold_breakdown.tcl,$(HOLD_DIR)/rse_slice/hold_breakdown.log)
+
+hold_breakdown_engine: $(HOLD_ENGINE_LISTS)
+	$(call run_layout,scripts/hold_breakdown.tcl,$(HOLD_DIR)/rse_engine/hold_breakdown.log)

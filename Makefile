@@ -4,13 +4,14 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all model bench mutants ci ci-function ci-flow early clean
+.PHONY: all model bench mutants ci ci-function ci-flow early clean handoff handoff_frozen
 
 all: bench
 
 include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # Bench, coverage and mutants on the RTL, both levels
 bench:

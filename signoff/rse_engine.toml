@@ -99,3 +99,54 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.first_stage"]
 reason = "presetn is asynchronous and enters the APB side through its reset synchronizer"
+
+# Own checks of the engine and across both levels, each seen to fail on a planted fault
+[[fault]]
+name = "scan_shift_engine_cut"
+build = "make -f tests/faults/faults.mk engine_scan_input_cut"
+command = "make scan_shift_engine"
+says = "0 scan loads after"
+needs = ["build/rse_engine/final/rse_engine.v", "build/rse_slice/final/rse_slice.v"]
+release = true
+
+[[fault]]
+name = "engine_check_scan_cut"
+build = "make -f tests/faults/faults.mk engine_scan_cut"
+command = "make -o build/rse_engine/final/final.odb engine_check_scan"
+says = "0 scan loads after"
+needs = ["build/rse_engine/final/final.odb"]
+release = true
+
+[[fault]]
+name = "reset_xcheck_rtl_perm_last"
+patch = "tests/faults/perm_last_unreset.patch"
+command = "make reset_xcheck_rtl"
+says = "reset_xcheck: FAIL RTL: perm_last unknown"
+release = true
+
+[[fault]]
+name = "reset_xcheck_netlist_perm_last"
+build = "make -f tests/faults/faults.mk engine_perm_last_unreset"
+command = "make reset_xcheck_netlist"
+says = "reset_xcheck: FAIL build/rse_engine with build/rse_slice: perm_last unknown"
+needs = ["build/rse_engine/final/rse_engine.v", "build/rse_slice/final/rse_slice.v"]
+release = true
+
+[[fault]]
+name = "check_targets_slice_moved"
+build = "make -f tests/faults/faults.mk engine_slice_moved"
+command = "make -o build/rse_slice/report/summary.rpt -o build/rse_engine/report/summary.rpt check_targets"
+says = "check_targets: FAIL slice_channels"
+needs = ["build/rse_slice/final/final.def", "build/rse_slice/final/rse_slice.v", "build/rse_engine/final/rse_engine.v",
+    "build/rse_engine/final/final.odb", "build/rse_engine/final/rse_engine.spef"]
+release = true
+
+# The copy holds no sign-off run's netlists or parasitics, so flat timing reads the flow's own.
+[[fault]]
+name = "flat_timing_budget_crossed"
+patch = "tests/faults/kb_budget_crossed.patch"
+command = "make flat_timing_ss FLAT_SLICE_NETLIST=build/rse_slice/final/rse_slice.v FLAT_ENGINE_NETLIST=build/rse_engine/final/rse_engine.v FLAT_SLICE_SPEF=build/rse_slice/final/rse_slice.spef FLAT_ENGINE_SPEF=build/rse_engine/final/rse_engine.spef"
+says = "over its budget of 550 ps"
+needs = ["build/rse_slice/final/rse_slice.v", "build/rse_engine/final/rse_engine.v", "build/rse_slice/final/rse_slice.spef",
+    "build/rse_engine/final/rse_engine.spef"]
+release = true

@@ -41,3 +41,28 @@ reason = "scan chains and the scan_en buffer tree are built in layout, after syn
 what = "unread_input"
 names = ["ctl_flags", "ctl_digits"]
 reason = "ctl_flags and ctl_digits are kept for the descending and signed ECO, which reads them"
+
+# Own checks of the slice, each seen to fail on a planted fault
+[[fault]]
+name = "scan_shift_slice_enable_low"
+build = "make -f tests/faults/faults.mk slice_scan_enable_low"
+command = "make scan_shift_slice"
+says = "bits wrong first at edge"
+needs = ["build/rse_slice/final/rse_slice.v"]
+release = true
+
+[[fault]]
+name = "check_floorplan_pin_moved"
+build = "make -f tests/faults/faults.mk slice_pin_moved"
+command = "make -o build/rse_slice/report/summary.rpt check_floorplan"
+says = "check_floorplan: FAIL pin cnt_raddr[0] is not on the south edge"
+needs = ["build/rse_slice/repair/repair.odb"]
+release = true
+
+[[fault]]
+name = "slice_check_scan_cut"
+build = "make -f tests/faults/faults.mk slice_scan_cut"
+command = "make -o build/rse_slice/final/final.odb slice_check_scan"
+says = "0 scan loads after"
+needs = ["build/rse_slice/final/final.odb"]
+release = true

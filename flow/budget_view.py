@@ -6,7 +6,7 @@ the whole path and takes whatever the slice leaves. Flat timing then found the t
 slice ports longer than the slice's port budgets allow (run FT1). In this copy of the slow view:
 
 - every clock-to-output arc delays by the slice's mean clock latency plus the period, less the
-  setup uncertainty and its port's output budget, so that the top's side of each output keeps
+  setup uncertainty and the ports' output budget, so that the top's side of each output keeps
   within its budget;
 - every setup check of an input asks for the period, less the uncertainty, the input budget and
   the mean clock latency, so that each input comes within its budget of the slice's registers.
@@ -26,7 +26,6 @@ generated file and is never committed.
 """
 
 import argparse
-import fnmatch
 import re
 import sys
 import tomllib
@@ -35,29 +34,26 @@ from pathlib import Path
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
-def port_budgets(configurations, mode):
-    """Every [[timing.port]] entry of a mode, as (name pattern, input ns, output ns)."""
-    entries = []
-    for configuration in configurations:
-        for entry in tomllib.loads(Path(configuration).read_text()).get("timing", {}).get("port", []):
-            if mode not in entry.get("modes", [mode]):
+def port_budgets(files, mode):
+    """The input and output budget (ns) that the '*' entries give every port in a mode.
+
+    Only the '*' entries bind the repairs. The interfaces' own budgets are the measured outside
+    delays of a top repaired to the '*' bound, plus a margin, and held to them the repairs at
+    global route (on estimated wires) stalled short of closure (run T3); flat timing checks them.
+    """
+    budgets = {}
+    for name in files:
+        for entry in tomllib.loads(Path(name).read_text()).get("timing", {}).get("port", []):
+            if entry.get("name") != "*" or mode not in entry.get("modes", [mode]):
                 continue
-            entries.append((entry.get("name", "*"),
-                            float(entry["input_ns"][1]) if "input_ns" in entry else None,
-                            float(entry["output_ns"][1]) if "output_ns" in entry else None))
-    for side, index in (("input", 1), ("output", 2)):
-        if not any(name == "*" and entry[index] is not None for entry in entries for name in [entry[0]]):
+            for side in ("input", "output"):
+                if f"{side}_ns" in entry:
+                    value = float(entry[f"{side}_ns"][1])
+                    budgets[side] = min(value, budgets.get(side, value))
+    for side in ("input", "output"):
+        if side not in budgets:
             sys.exit(f"budget_view: no '*' entry gives an {side} budget in mode {mode}")
-    return entries
-
-
-def budget_of(entries, pin, side):
-    """The tightest budget (ns) of the entries whose name matches a pin or its bus."""
-    index = 1 if side == "input" else 2
-    bus = pin.split("[")[0]
-    values = [entry[index] for entry in entries
-              if entry[index] is not None and (fnmatch.fnmatchcase(pin, entry[0]) or fnmatch.fnmatchcase(bus, entry[0]))]
-    return min(values)
+    return budgets
 
 
 def clock(limits, name):
@@ -94,11 +90,8 @@ def main():
     period, uncertainty = clock(arguments.limits, arguments.clock)
     latency = (first_value(text, "min_clock_tree_path") + first_value(text, "max_clock_tree_path")) / 2
 
-    def output_delay(name):
-        return latency + 1000.0 * (period - uncertainty - budget_of(budgets, name, "output")) + arguments.margin_ps
-
-    def input_setup(name):
-        return 1000.0 * (period - uncertainty - budget_of(budgets, name, "input")) - latency + arguments.margin_ps
+    output_delay = latency + 1000.0 * (period - uncertainty - budgets["output"]) + arguments.margin_ps
+    input_setup = 1000.0 * (period - uncertainty - budgets["input"]) - latency + arguments.margin_ps
 
     lines = text.split("\n")
     stack = []           # open groups: [header, timing_type]
@@ -133,10 +126,10 @@ def main():
             if len(stack) >= 2 and stack[-2][0] == "timing()" and pin != arguments.clock_pin:
                 kind = stack[-2][1]
                 if kind == "rising_edge" and re.match(r"cell_(rise|fall)\(", header):
-                    replace_with = output_delay(pin)
+                    replace_with = output_delay
                     changed["output"] += 1
                 elif kind == "setup_rising" and re.match(r"(rise|fall)_constraint\(", header):
-                    replace_with = input_setup(pin)
+                    replace_with = input_setup
                     changed["input"] += 1
             # Both clock-tree paths take the mean latency, so the clock tree balances the slice's
             # registers on average against the top's, not its latest register.
@@ -161,8 +154,8 @@ def main():
     result = "\n".join(out)
     result = result.replace("library (", "/* Budget view made by flow/budget_view.py; not for sign-off. */\nlibrary (", 1)
     Path(arguments.out).write_text(result)
-    print(f"budget_view: mean clock latency {latency:.1f} ps; {changed['output']} output and "
-          f"{changed['input']} input setup tables set to their ports' budgets")
+    print(f"budget_view: mean clock latency {latency:.1f} ps; output arcs {output_delay:.1f} ps "
+          f"({changed['output']} tables), input setup {input_setup:.1f} ps ({changed['input']} tables)")
 
 
 if __name__ == "__main__":

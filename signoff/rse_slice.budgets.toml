@@ -3,7 +3,7 @@
 # Every slice port is registered at its edge, and the top drives and samples it from registers
 # across one band crossing. A budget is the time outside the slice, counted from the slice's mean
 # clock arrival. The slice is built and signed off to 600 ps on every port, which covers each
-# interface's budget below.
+# interface's budget below, and the engine's repairs hold every port to that same bound.
 [[timing.port]]
 name = "*"
 modes = ["func"]

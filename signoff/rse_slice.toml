@@ -14,6 +14,14 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
+# The slice on its own ports, with the top, the hub and the other slices in the bench
+[[extra_bench]]
+top = "rse_slice_tb"
+files = ["tb/rse_slice_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=clear", "+test=hold", "+test=alternate", "+test=random +seed=1", "+test=random +seed=2"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_slice.func.sdc"]

@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 # Bench, coverage and mutants on the RTL, both levels
 bench:

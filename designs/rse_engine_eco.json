@@ -70,6 +70,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
+   "+test=workload_ds",
    "+test=far",
    "+test=identity",
    "+test=sizes",
@@ -78,7 +79,8 @@
    "+test=apb_reset",
    "+test=short_reset",
    "+test=stalls",
-   "+test=queue"
+   "+test=queue",
+   "+test=flags"
   ],
   "timescale": "1ns/1ps"
  },

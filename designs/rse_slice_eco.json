@@ -59,6 +59,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
+   "+test=workload_ds",
    "+test=far",
    "+test=identity",
    "+test=sizes",
@@ -67,7 +68,8 @@
    "+test=apb_reset",
    "+test=short_reset",
    "+test=stalls",
-   "+test=queue"
+   "+test=queue",
+   "+test=flags"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_slice0"

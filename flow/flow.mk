@@ -267,18 +267,19 @@ flat_timing:
 	cat $(FLAT_DIR)/SS/summary.rpt $(FLAT_DIR)/FF/summary.rpt $(FLAT_DIR)/*/verdict.rpt 2>/dev/null | sed -n '1,40p'; \
 	exit $$status
 
-# Sign-off of both levels from RTL (make -j 2 signoff)
-# One whole run at a time, because the engine's needs about 30 GB: the slice's runs while the engine
-# is built, and the engine's after both. Every check runs even where one before it fails; each run's
-# exit status is kept, and the target fails at the end if any failed. SIGNOFF OPEN (every miss
-# listed as pending) exits 0. SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after
-# a change that moves figures.
+# Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)
+# One engine run at a time, because each needs about 30 GB: the slices' runs while the engine is
+# built, the engine's after the slice's, and the ECO'd engine's after both. Every check runs even
+# where one before it fails; each run's exit status is kept, and the target fails at the end if
+# any failed. SIGNOFF OPEN (every miss listed as pending) exits 0. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, to be committed after a change that moves figures.
 JOBS ?= 8
 ENGINE_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_LEVELS := rse_slice rse_engine rse_slice_eco rse_engine_eco
 
-.PHONY: signoff_slice_run signoff_engine_run
+.PHONY: signoff_slice_run signoff_engine_run signoff_slice_eco_run signoff_engine_eco_run
 
 signoff_slice_run: slice_gds slice_abstract
 	mkdir -p $(SIGNOFF_STATUS)
@@ -290,15 +291,27 @@ signoff_engine_run: engine_gds signoff_slice_run
 	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine; \
 	echo $$? > $(SIGNOFF_STATUS)/rse_engine
 
-signoff: signoff_engine_run
+signoff_slice_eco_run: eco_slice
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/rse_slice_eco.toml -j $(JOBS) $(ECO_SLICE_VARS) $(SIGNOFF_ARGS) --out $(ECO_SLICE_SIGNOFF); \
+	echo $$? > $(SIGNOFF_STATUS)/rse_slice_eco
+
+signoff_engine_eco_run: eco_engine_gds eco_abstract signoff_slice_eco_run signoff_engine_run
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF); \
+	echo $$? > $(SIGNOFF_STATUS)/rse_engine_eco
+
+signoff: signoff_engine_eco_run
 	@status=0; \
-	for level in rse_slice rse_engine; do \
+	for level in $(SIGNOFF_LEVELS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
 		echo "signoff run of $$level: exit $$code"; \
 		[ "$$code" = 0 ] || status=1; \
 	done; \
 	$(MAKE) flat_timing || status=1; \
+	$(MAKE) eco_flat_timing || status=1; \
 	$(MAKE) -k own_checks || status=1; \
+	$(MAKE) eco_own_checks || status=1; \
 	exit $$status
 
 FORCE:

@@ -115,3 +115,8 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.first_stage"]
 reason = "presetn is asynchronous and enters the APB side through its reset synchronizer"
+
+# The locked goal reads the ascending workload; this one takes the descending signed run too.
+[[goal]]
+figure = "bench_max_column_cycles"
+max = 7500

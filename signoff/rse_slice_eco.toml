@@ -48,7 +48,8 @@ keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 except = ["ctl_flags_q[0]$_DFF_P_", "ctl_flags_q[1]$_DFF_P_", "ctl_digits_q[0]$_DFF_P_", "ctl_digits_q[1]$_DFF_P_"]
 reason = "the change needs registers of ctl_flags and ctl_digits, which synthesis of the frozen RTL dropped as unread, and they join the clock leaf of ctl_digit_q"
 
-# Column cycles of the bench's workload run, held to the engine's target
+# Column cycles of the bench's workload runs, random 32-bit ascending and descending signed,
+# held to the engine's target
 [[goal]]
-figure = "bench_column_cycles"
+figure = "bench_max_column_cycles"
 max = 7500

@@ -6,6 +6,7 @@ ECO_ENGINE_BUILD ?= build/eco/rse_engine
 ECO_ENGINE_FROZEN ?= $(ENGINE_BUILD)
 ECO_ENGINE_START := $(ECO_ENGINE_FROZEN)/final/final.def
 ECO_SLICE_SIGNOFF ?= build/signoff/rse_slice_eco
+ECO_ENGINE_SIGNOFF ?= build/signoff/rse_engine_eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SRC := build/eco/src
 
@@ -127,4 +128,51 @@ eco_signoff_slice: eco_slice
 	signoff run signoff/rse_slice_eco.toml -j $(JOBS) $(ECO_SLICE_VARS) $(SIGNOFF_ARGS) --out $(ECO_SLICE_SIGNOFF)
 
 eco_signoff_engine: eco_engine_gds eco_abstract
-	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine_eco
+	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF)
+
+# Flat timing after the ECO, with the ECO'd slice's sign-off netlist and parasitics in all four
+# copies, beside flat timing of the frozen design (make flat_timing)
+
+.PHONY: eco_flat_timing eco_own_checks
+
+eco_flat_timing:
+	$(MAKE) flat_timing FLAT_SLICE_RUN=$(ECO_SLICE_SIGNOFF) FLAT_ENGINE_RUN=$(ECO_ENGINE_SIGNOFF) \
+		FLAT_DIR=build/flat_timing_eco
+
+# Scan flush and four-state reset of the netlists with the ECO'd slice inside, and the port check
+eco_own_checks:
+	@status=0; \
+	$(MAKE) -k scan_shift reset_xcheck_netlist SLICE_BUILD=$(ECO_BUILD) ENGINE_BUILD=$(ECO_ENGINE_FROZEN) \
+		CHECKS_BUILD=build/checks_eco || status=1; \
+	$(MAKE) eco_port_check || status=1; \
+	exit $$status
+
+# Slice port check of the change (review row E2): the patched bench with rse_slice_ctl_check bound
+# into every slice, on the patched RTL. Sign-off's bench runs can't bind a checker, so this runs
+# beside them, and fails on a changed ctl_flags or ctl_digits inside a column.
+ECO_PORT_CHECK := build/checks_eco/port_check
+ECO_PORT_RUNS := flags workload_ds
+
+.PHONY: eco_port_check
+
+$(ECO_PORT_CHECK)/%/simulation.log: $(ECO_SRC)/patched FORCE
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json; d = json.load(open("designs/rse_engine_eco.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+		> $(@D)/files.f
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(ENGINE_MODELS) $(ECO_SRC)/tb/rse_slice_ctl_check.sv +incdir+$(ECO_SRC)/tb \
+		--timescale 1ns/1ps +test=$* +period_ns=1 >> $(@D)/files.f
+	$(call run_rtl_simulation,$(@D)/files.f,rse_engine_tb,$@)
+
+eco_port_check: $(foreach run,$(ECO_PORT_RUNS),$(ECO_PORT_CHECK)/$(run)/simulation.log)
+	@status=0; \
+	for run in $(ECO_PORT_RUNS); do \
+		log=$(ECO_PORT_CHECK)/$$run/simulation.log; \
+		code=$$(cat $$log.status 2>/dev/null || echo missing); \
+		if [ "$$code" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+				&& [ $$(grep -c 'columns checked, 0 changes inside a column' $$log) = 4 ]; then \
+			echo "eco_port_check: PASS test=$$run"; \
+		else \
+			echo "eco_port_check: FAIL test=$$run (exit $$code)"; grep -m 5 -i 'error\|BENCH' $$log; status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -268,8 +268,8 @@ flat_timing:
 	exit $$status
 
 # Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)
-# One engine run at a time, because each needs about 30 GB: the slices' runs while the engine is
-# built, the engine's after the slice's, and the ECO'd engine's after both. Every check runs even
+# One engine run at a time, because each needs about 30 GB: the slice's run while the engine is
+# built, the ECO'd slice's beside the engine's, and the ECO'd engine's after both. Every check runs even
 # where one before it fails; each run's exit status is kept, and the target fails at the end if
 # any failed. SIGNOFF OPEN (every miss listed as pending) exits 0. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, to be committed after a change that moves figures.
@@ -291,7 +291,7 @@ signoff_engine_run: engine_gds signoff_slice_run
 	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine; \
 	echo $$? > $(SIGNOFF_STATUS)/rse_engine
 
-signoff_slice_eco_run: eco_slice
+signoff_slice_eco_run: eco_slice engine_gds
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/rse_slice_eco.toml -j $(JOBS) $(ECO_SLICE_VARS) $(SIGNOFF_ARGS) --out $(ECO_SLICE_SIGNOFF); \
 	echo $$? > $(SIGNOFF_STATUS)/rse_slice_eco

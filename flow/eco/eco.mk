@@ -105,7 +105,8 @@ ECO_ENGINE_SLICE_LEF ?= $(SLICE_ABSTRACT)/rse_slice.lef
 ECO_ENGINE_LEFS := $(KIT_LEFS) $(KIT)/lef/fakeram7_256x256.lef $(ECO_ABSTRACT)/rse_slice.lef
 ECO_ENGINE_GDS := $(KIT_GDS) $(ECO_BUILD)/gds/rse_slice.gds
 
-$(ECO_ENGINE_BUILD)/final/final.def: $(ECO_ENGINE_START) $(ECO_ABSTRACT)/rse_slice.lef $(ECO_ENGINE_SLICE_LEF)
+# The DEF comes with the frozen engine's database, which is the target that make can build.
+$(ECO_ENGINE_BUILD)/final/final.def: $(ECO_ENGINE_FROZEN)/final/final.odb $(ECO_ABSTRACT)/rse_slice.lef $(ECO_ENGINE_SLICE_LEF)
 	cmp $(ECO_ABSTRACT)/rse_slice.lef $(ECO_ENGINE_SLICE_LEF)
 	mkdir -p $(dir $@)
 	cp $(ECO_ENGINE_START) $@

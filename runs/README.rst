@@ -30,6 +30,10 @@ T2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0
 R2       5952f4f rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
 R2       5952f4f rse_engine   final, extracted   +9.0      0         +12.6     0        0         74.2%   52,587 (131,411 in all)
 R3       48f9702 rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.2%   52,098 (130,922 in all)
+T3       8945df6 rse_engine   final, extracted   -25.3     -38.0     +13.5     0        0         74.1%   51,518 (130,342 in all)
+H1       (trial) rse_slice    final, extracted   +27.5     0         +8.7      0        0         53.8%   18,301
+R4       d94b3e1 rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
+R4       d94b3e1 rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.1%   52,098 (130,922 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -40,7 +44,11 @@ commit 5952f4f. R2 is the release build, made by ``make -j 2 signoff`` in a
 clean clone of 5952f4f with an empty build folder; it reproduced T2 and the
 slice of R1 exactly. R3 is the engine of commit 48f9702 (the clock tree
 balanced to the slices' mean latency), built by ``make engine_final`` in a
-clean clone beside R2's slice. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+clean clone beside R2's slice. T3 held the engine's repairs to each slice
+interface's own budget and was stopped before its sign-off. H1 is R2's slice
+with a hold margin of 5 ps in place of 15, never committed. R4 is the release
+build of the frozen design, made by ``make -j 2 signoff`` in a clean clone of
+commit d94b3e1; it reproduced R2's slice and R3's engine exactly. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -95,6 +103,22 @@ FT3         48f9702 both         flat timing of R3 on sign-off's extraction     
                                                                                   margin 25.3 ps)
 OC3         48f9702 both         own checks of R3                                 all pass; clock spread 18.7 ps;
                                                                                   drop 1.72% (VDD) and 1.70% (VSS) added
+FT4         8945df6 both         flat timing of R3, worst outside delay of each   sets the slice budgets per interface
+                                 slice interface                                  (340 to 600 ps)
+M2          b1ae406 rse_slice    lock, design, bench, coverage, mutants, with     pass; mutants 29 of 30, control
+                                 the slice's own bench                            18 of 20; survivors 1, 93, 100
+F1          ecb2d81 both         the own checks' faults (``--only faults``,       every fault fails its check with its
+                                 release flag taken off in a scratch copy)        message; clean copies pass
+S7          d94b3e1 rse_slice    whole sign-off of R4 (``make -j 2 signoff``),    SIGNOFF PASS, 28 checks; setup
+                                 ``--record``                                     +59.7 ps, hold +8.9 ps, drop 0.71%
+S8          d94b3e1 rse_engine   whole sign-off of R4 (``make -j 2 signoff``),    SIGNOFF PASS, 29 checks; setup
+                                 ``--record``, ``-j 8``                           +35.6 ps, hold +13.8 ps, drop 1.01%
+FT5         d94b3e1 both         flat timing of R4 on sign-off's extraction       pass: setup +35.6 ps (SS), hold
+                                                                                  +13.7 ps (FF), every interface within
+                                                                                  its budget (worst margin 25.1 ps)
+OC4         d94b3e1 both         own checks of R4                                 all pass; clock spread 18.7 ps;
+                                                                                  drop 1.72% (VDD) and 1.70% (VSS)
+                                                                                  added; placed 108,359
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -107,3 +131,6 @@ Records
 - Engine sign-off and flat timing: the first whole run of the engine.
 - Engine closure: port budgets, drop and slew, and the release run.
 - RTL freeze: the frozen RTL, the depth and the outline.
+- Closure of the frozen design: the whole run R4, the slice budgets per
+  interface, the cost of hold repair, the mutant survivors and the own
+  checks' faults.

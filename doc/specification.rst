@@ -421,15 +421,21 @@ Sorted ascending by ``u``, the largest signed key comes first and the
 smallest last.
 
 The masks depend on ``ctl_flags``, ``ctl_digit`` and ``ctl_digits`` alone,
-which are steady for a whole phase, so they are formed off the key path and
-the key path gains one XOR2 per digit bit. Each lane needs nine XOR2 (eight on
-the digit, one for the top bit's mask), two XNOR2 and an AND2 to compare
-``ctl_digit`` with ``ctl_digits``, and an AND2 for SIGNED. The spare gates
-placed beside each lane's extraction are ten XOR2, two XNOR2, four AND2, two
-NAND2, two NOR2 and two inverters, with a tie cell, so the change fits in
-them. The digit path had 375.1 ps of setup slack after placement and repair
-in release build R2, on estimated parasitics, well above the 50 ps kept for
-it. Its routed slack is not reported on its own.
+which are steady for a whole column, so they are formed off the key path and
+the key path gains one XOR2 per digit bit. In the routed slice the byte mux and
+the load mux of the digit register ``r0_digit`` are merged into one gate
+network, so each bit's XOR2 sits in front of the register's D pin and flips
+only a loaded digit: ``D' = D ^ (mask & load)``, where ``load`` is the select
+of the register's load mux. Each lane then needs nine XOR2 (eight on the digit,
+one for the top bit's mask), two XNOR2 and an AND2 to compare ``ctl_digit``
+with ``ctl_digits``, an AND2 for SIGNED and two AND2 with ``load``, and two
+inverters. The spare gates placed beside each lane's extraction are ten XOR2,
+two XNOR2, four AND2, two NAND2, two NOR2 and two inverters, with a tie cell,
+so the gates fit in them. Synthesis of the frozen RTL dropped the edge
+registers of ``ctl_flags`` and ``ctl_digits``, which nothing read, so the ECO
+adds them as four new flip-flops with their input and hold buffers, outside
+the scan chains (review row E1). The routed digit paths keep at least 125 ps
+of setup slack at SS after the change (run E0), against the 50 ps kept for it.
 
 The flags move a row to another bucket but change neither how many rows a
 lane gathers nor the work for each row, so every phase has the same steps.
@@ -444,7 +450,6 @@ is therefore expected to hold for every flag setting, and the testbench's
 figure for the descending signed workload will be measured on the changed
 slice.
 
-The change is delivered as an ECO of the frozen, routed slice. Until it is
-in, the slice carries both bits to every lane and ignores them, so every
-column is sorted ascending and unsigned. The frozen design's test cases
+The change is delivered as an ECO of the frozen, routed slice. The frozen
+slice ignores both bits, so every column is sorted ascending and unsigned. The frozen design's test cases
 expect the bits ignored, so the change has test cases of its own.

@@ -216,10 +216,11 @@ and the test or run that covers it. Bench runs are named by their plusargs
        whole column, since it changes with each digit. This is checked on the
        frozen engine before the ECO, with a bench assertion at every slice's
        ports against the sorting column's command.
-     - ``test=mixed`` (flags and digit count differ in every column, the
-       source always offering so that the next column is staged during each
-       sort, a refused command between two columns) with that assertion, on
-       the frozen engine and on the ECO's.
+     - ``test=flags``, its mixed part (flags and digit count differ in every
+       column, the source always offering so that the next column is staged
+       during each sort, a refused command between two columns), with that
+       assertion bound into every slice (``make eco_port_check``) on the
+       patched RTL, whose top is the frozen one.
    * - E3
      - moderate
      - The 50 ps kept on the digit path is less than one spare XOR2 stage at
@@ -312,7 +313,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        ``ctl_start``, so a cycle of lag between the slice's flag register and
        ``ctl_start`` cannot mix two columns.
      - None, provided the top meets E2.
-     - ``test=mixed``.
+     - ``test=flags``, its mixed part.
    * - E9
      - none
      - An identifier column and the first column of a batch. In both sweeps

@@ -402,7 +402,8 @@ Port                     Dir   Use
 ======================== ===== =====================================================================
 
 The top holds every ``ctl_`` input steady from ``ctl_start`` to the end of the
-phase. ``ctl_done[j]`` is low from the third cycle after ``ctl_start`` until
+phase, and ``ctl_flags`` and ``ctl_digits`` from the first clear phase of a
+column to the end of its last scatter sweep. ``ctl_done[j]`` is low from the third cycle after ``ctl_start`` until
 lane ``j`` has finished, and the sequencer ignores it for six cycles after
 ``ctl_start``. In the clear phase each lane writes zero to its 256 counters. In
 the count and scatter phases lane ``j`` sweeps positions

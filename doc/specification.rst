@@ -193,7 +193,9 @@ The digit extraction is a small block of its own between the head and the
 counter unit. It selects digit ``ctl_digit`` of the key and applies the
 column's DESCENDING and SIGNED bits, which reach it as ``ctl_flags[1:0]``
 with the digit count on ``ctl_digits`` (see Descending and signed columns).
-The top holds all of them steady for a whole column. The frozen slice ignores
+The top holds ``ctl_flags`` and ``ctl_digits`` steady from a column's first
+clear phase to the end of its last scatter sweep, and ``ctl_digit`` for one
+digit's count and scatter sweeps. The frozen slice ignores
 the two bits, and the change is made in place as an ECO, so spare gates are
 placed beside the extraction and its path keeps at least 50 ps of setup
 slack.
@@ -421,7 +423,7 @@ Sorted ascending by ``u``, the largest signed key comes first and the
 smallest last.
 
 The masks depend on ``ctl_flags``, ``ctl_digit`` and ``ctl_digits`` alone,
-which are steady for a whole column, so they are formed off the key path and
+which are steady for a whole digit pass, so they are formed off the key path and
 the key path gains one XOR2 per digit bit. In the routed slice the byte mux and
 the load mux of the digit register ``r0_digit`` are merged into one gate
 network, so each bit's XOR2 sits in front of the register's D pin and flips

@@ -120,3 +120,11 @@ reason = "presetn is asynchronous and enters the APB side through its reset sync
 [[goal]]
 figure = "bench_max_column_cycles"
 max = 7500
+
+# The ECO's own port check, seen to fail on a top that changes ctl_flags inside a column
+[[fault]]
+name = "eco_port_check_flag_toggled"
+patch = "tests/faults/eco_flag_toggled.patch"
+command = "make eco_port_check ECO_PORT_RUNS=workload_ds"
+says = "changed from"
+release = true

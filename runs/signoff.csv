@@ -14,6 +14,22 @@ rse_engine,setup_slack_ns,0.035632
 rse_engine,synth_cells,40188
 rse_engine,timed_endpoints,48440
 rse_engine,wire_length_um,1.02383e+06
+rse_engine_eco,bench_column_cycles,6421
+rse_engine_eco,bench_descending_identifier_column_cycles,3185
+rse_engine_eco,bench_identifier_column_cycles,5935
+rse_engine_eco,cell_area_um2,7996.84
+rse_engine_eco,core_area_um2,103883
+rse_engine_eco,die_area_um2,105364
+rse_engine_eco,excepted_endpoints,336
+rse_engine_eco,exceptions,14
+rse_engine_eco,hold_slack_ns,0.013771
+rse_engine_eco,max_delays_ns,1
+rse_engine_eco,period_ns,1
+rse_engine_eco,power_mw,363.832
+rse_engine_eco,setup_slack_ns,0.035632
+rse_engine_eco,synth_cells,40188
+rse_engine_eco,timed_endpoints,48472
+rse_engine_eco,wire_length_um,1.02383e+06
 rse_slice,bench_column_cycles,6421
 rse_slice,bench_identifier_column_cycles,5935
 rse_slice,cell_area_um2,3487.07

@@ -12,9 +12,9 @@ stream and APB port.
 
 What the ports and registers do is defined in the Caribou-RSE interface, and
 how the engine is built in the Caribou-RSE specification. The figures below
-are those of release build R3 (the engine of commit 48f9702 beside the slice
-of R2), each with the run that made it, and the coming release run will renew
-them. Every timing, power and drop figure rests on the kit's SRAM views, which
+are those of release candidate R5 (commit a69566f) unless another run is
+named, and R5 reproduced the figures of release builds R3 and R4 for the
+frozen design. Every timing, power and drop figure rests on the kit's SRAM views, which
 are typical only, and is therefore an estimate.
 
 Abstract
@@ -219,7 +219,7 @@ engine setup slack at SS                       +35.6 ps           S6
 engine hold slack at FF                        +13.8 ps           S6
 flat setup at SS and hold at FF, both levels   +35.6 ps, +13.7 ps FT3
 slice setup and hold slack                     +59.7 ps, +8.9 ps  S3
-worst slice port margin to its budget          25.3 ps            FT3
+worst slice port margin to its budget          25.1 ps            FT6
 ============================================== ================== ======
 
 Note that a model leaves out path exceptions given with ``-through`` or
@@ -351,7 +351,21 @@ build's copy of the frozen one, and the constraints and budgets are
 unchanged.
 ``make handoff`` stops with the list of missing files until the ECO is built.
 
-None of the ECO'd design's figures has been measured yet: no timing, drop,
-power or column cycles. The throughput model puts a descending signed random
-column at 6,360 cycles, against 6,359 ascending, but the testbench has not
-measured it.
+The ECO'd design was signed off in release candidate R5 (runs ES1 and ES2).
+Its figures differ from the frozen design's only here:
+
+=================================== ===================== =====================
+Figure                              Frozen (S9, S10, FT6) ECO'd (ES1, ES2, FT7)
+=================================== ===================== =====================
+slice setup slack, SS               +59.7 ps              +61.5 ps
+slice hold slack, FF                +8.9 ps               +9.5 ps
+flat hold slack, FF                 +13.7 ps              +12.9 ps
+slice power (estimate)              79.36 mW              79.38 mW
+worst column cycles                 6,421                 6,447 (descending
+                                                          signed workload)
+slice cells                         19,706                19,721
+=================================== ===================== =====================
+
+The four registers that the ECO adds for ``ctl_flags`` and ``ctl_digits`` lie
+outside the scan chains. They load their ports in every cycle, so a test sets
+them from the top's sequencer registers, which are on a chain.

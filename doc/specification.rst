@@ -436,8 +436,9 @@ two XNOR2, four AND2, two NAND2, two NOR2 and two inverters, with a tie cell,
 so the gates fit in them. Synthesis of the frozen RTL dropped the edge
 registers of ``ctl_flags`` and ``ctl_digits``, which nothing read, so the ECO
 adds them as four new flip-flops with their input and hold buffers, outside
-the scan chains (review row E1). The routed digit paths keep at least 125 ps
-of setup slack at SS after the change (run E0), against the 50 ps kept for it.
+the scan chains (review row E1). The routed digit paths keep 105 ps of setup
+slack at SS after the change in the flow's extraction (run R5), against the
+50 ps kept for them.
 
 The flags move a row to another bucket but change neither how many rows a
 lane gathers nor the work for each row, so every phase has the same steps.

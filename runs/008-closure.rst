@@ -1,5 +1,5 @@
 Closure of the frozen design: budgets, hold cost, survivors and faults
-=====================================================================
+======================================================================
 
 The frozen design passed both levels' whole sign-off by the end of R3, but the
 engine of R3 was judged beside the slice of R2. This record covers the one

@@ -34,6 +34,10 @@ T3       8945df6 rse_engine   final, extracted   -25.3     -38.0     +13.5     0
 H1       (trial) rse_slice    final, extracted   +27.5     0         +8.7      0        0         53.8%   18,301
 R4       d94b3e1 rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
 R4       d94b3e1 rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.1%   52,098 (130,922 in all)
+E0       (trial) rse_slice    ECO on R2's slice  +29.8     0         +11.5     0        0         54.3%   19,721
+R5       a69566f rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
+R5       a69566f rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.1%   52,098 (130,922 in all)
+R5       a69566f slice ECO    ECO, extracted     +29.8     0         +11.5     0        0         54.3%   19,721
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -48,7 +52,10 @@ clean clone beside R2's slice. T3 held the engine's repairs to each slice
 interface's own budget and was stopped before its sign-off. H1 is R2's slice
 with a hold margin of 5 ps in place of 15, never committed. R4 is the release
 build of the frozen design, made by ``make -j 2 signoff`` in a clean clone of
-commit d94b3e1; it reproduced R2's slice and R3's engine exactly. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+commit d94b3e1; it reproduced R2's slice and R3's engine exactly. E0 is the
+descending and signed ECO stage on R2's slice in a scratch build. R5 is the
+release candidate, made by ``make -j 2 signoff`` in a clean clone of commit
+a69566f: both frozen levels as in R4 and the ECO as in E0. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -119,6 +126,27 @@ FT5         d94b3e1 both         flat timing of R4 on sign-off's extraction     
 OC4         d94b3e1 both         own checks of R4                                 all pass; clock spread 18.7 ps;
                                                                                   drop 1.72% (VDD) and 1.70% (VSS)
                                                                                   added; placed 108,359
+S9          a69566f rse_slice    whole sign-off of R5, ``--record``               SIGNOFF PASS, 28 checks; mutants
+                                                                                  29 of 30 with the slice's own bench
+S10         a69566f rse_engine   whole sign-off of R5, ``--record``               SIGNOFF PASS, 29 checks, as S8
+ES1         a69566f slice ECO    whole sign-off of the ECO'd slice in R5          SIGNOFF PASS, 29 checks; setup
+                                 (``rse_slice_eco``), ``--record``                +61.5 ps, hold +9.5 ps; 15 cells
+                                                                                  added, none moved; worst column
+                                                                                  cycles 6,447
+ES2         a69566f engine ECO   whole sign-off of the engine with the ECO'd      SIGNOFF PASS, 30 checks; setup
+                                 slice (``rse_engine_eco``), ``--record``         +35.6 ps, hold +13.8 ps, drop 1.01%
+FT6         a69566f both         flat timing of R5 before the ECO                 pass, as FT5
+FT7         a69566f both         flat timing of R5 after the ECO                  pass: setup +35.6 ps (SS), hold
+                                                                                  +12.9 ps (FF), budgets met (worst
+                                                                                  margin 25.0 ps)
+OC5         a69566f both         own checks of R5 before the ECO                  all pass, as OC4
+OC6         a69566f both         own checks of R5 after the ECO (scan flush,      all pass
+                                 four-state reset, slice port check)
+CI5         cc4e65b both         ``.ci/run`` on a clean clone, empty HOME         pass in 25 min 53 s (machine shared
+                                                                                  with two sign-off runs)
+RS1         f03024e rse_slice    ``signoff run --release`` on R4's slice          SIGNOFF PASS, 30 checks; faults
+                                                                                  and record pass
+RS2         cc4e65b slice ECO    ``signoff run --release`` on R5's ECO'd slice    SIGNOFF PASS, 30 checks
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -134,3 +162,5 @@ Records
 - Closure of the frozen design: the whole run R4, the slice budgets per
   interface, the cost of hold repair, the mutant survivors and the own
   checks' faults.
+- Descending and signed columns as a slice ECO: the layout change, the
+  bench, and release candidate R5 with flat timing before and after.

@@ -147,6 +147,14 @@ CI5         cc4e65b both         ``.ci/run`` on a clean clone, empty HOME       
 RS1         f03024e rse_slice    ``signoff run --release`` on R4's slice          SIGNOFF PASS, 30 checks; faults
                                                                                   and record pass
 RS2         cc4e65b slice ECO    ``signoff run --release`` on R5's ECO'd slice    SIGNOFF PASS, 30 checks
+RS3         cc4e65b rse_engine   ``signoff run --release`` on R4's engine, in a   SIGNOFF FAIL on faults alone: every
+                                 build holding no ``build/signoff/rse_engine``    other check passed (30), and 5 of 6
+                                                                                  faults; the clean copy of
+                                                                                  ``check_targets_slice_moved`` failed,
+                                                                                  since the target script reads that
+                                                                                  folder's report for the drop
+RS4         bd7b07b engine ECO   ``signoff run --release`` on R5's ECO'd engine   stopped unfinished at the session's
+                                                                                  end, with every check passed so far
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -314,4 +314,43 @@ signoff: signoff_engine_eco_run
 	$(MAKE) eco_own_checks || status=1; \
 	exit $$status
 
+# Release runs of all four configurations (make -j 4 release), after make signoff in the same
+# build: the engines' checks read the sign-off folders of the slices, and an own check's fault reads
+# both levels' reports. Each run writes build/release/NAME, so the sign-off folders stay as they are.
+# Two engine runs side by side need about 30 GB; RELEASE_JOBS threads for each slice run.
+RELEASE_OUT := build/release
+RELEASE_JOBS ?= 2
+RELEASE_STATUS := $(RELEASE_OUT)/status
+
+.PHONY: release release_slice release_engine release_slice_eco release_engine_eco
+
+release_slice:
+	mkdir -p $(RELEASE_STATUS)
+	signoff run signoff/rse_slice.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_OUT)/rse_slice; \
+	echo $$? > $(RELEASE_STATUS)/rse_slice
+
+release_engine:
+	mkdir -p $(RELEASE_STATUS)
+	signoff run signoff/rse_engine.toml --release -j $(ENGINE_JOBS) --out $(RELEASE_OUT)/rse_engine; \
+	echo $$? > $(RELEASE_STATUS)/rse_engine
+
+release_slice_eco:
+	mkdir -p $(RELEASE_STATUS)
+	signoff run signoff/rse_slice_eco.toml --release -j $(RELEASE_JOBS) $(ECO_SLICE_VARS) --out $(RELEASE_OUT)/rse_slice_eco; \
+	echo $$? > $(RELEASE_STATUS)/rse_slice_eco
+
+release_engine_eco:
+	mkdir -p $(RELEASE_STATUS)
+	signoff run signoff/rse_engine_eco.toml --release -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) --out $(RELEASE_OUT)/rse_engine_eco; \
+	echo $$? > $(RELEASE_STATUS)/rse_engine_eco
+
+release: release_slice release_engine release_slice_eco release_engine_eco
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		code=$$(cat $(RELEASE_STATUS)/$$level 2>/dev/null || echo missing); \
+		echo "release run of $$level: exit $$code"; \
+		[ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
 FORCE:

@@ -137,8 +137,10 @@ name = "check_targets_slice_moved"
 build = "make -f tests/faults/faults.mk engine_slice_moved"
 command = "make -o build/rse_slice/report/summary.rpt -o build/rse_engine/report/summary.rpt check_targets"
 says = "check_targets: FAIL slice_channels"
+# The target script also reads both levels' drop figures from the reports of make signoff's runs.
 needs = ["build/rse_slice/final/final.def", "build/rse_slice/final/rse_slice.v", "build/rse_engine/final/rse_engine.v",
-    "build/rse_engine/final/final.odb", "build/rse_engine/final/rse_engine.spef"]
+    "build/rse_engine/final/final.odb", "build/rse_engine/final/rse_engine.spef",
+    "build/signoff/rse_slice/report.json", "build/signoff/rse_engine/report.json"]
 release = true
 
 # The copy holds no sign-off run's netlists or parasitics, so flat timing reads the flow's own.

@@ -19,17 +19,61 @@ ECO_SLICE_BUDGETS ?= $(SLICE_BUDGETS)
 .PHONY: handoff handoff_frozen handoff_eco handoff_frozen_inputs handoff_eco_inputs
 
 # Files of one level, each as PACKAGE_PATH|SOURCE
-# $(call handoff_level,LEVEL,LAYOUT,BUILD,SIGNOFF,VIEWS): database and netlist from LAYOUT, DEF and GDS from BUILD
+# $(call handoff_level,LEVEL,LAYOUT,BUILD,SIGNOFF,VIEWS,DESIGN): database and netlist from LAYOUT, DEF and
+# GDS from BUILD; the constraints of each mode at each corner are written below
 handoff_level = $(1)/$(1).odb|$(2)/final/final.odb $(1)/$(1).v|$(2)/final/$(1).v \
 	$(1)/$(1).def|$(3)/final/final.def $(1)/$(1).gds|$(3)/gds/$(1).gds $(1)/$(1).lef|$(5)/$(1).lef \
 	$(foreach corner,SS TT FF,$(1)/$(1)_$(call lower,$(corner)).lib|$(5)/$(1)_$(call lower,$(corner)).lib \
-		$(1)/$(1)_$(call lower,$(corner)).spef|$(4)/parasitics/$(corner).spef) \
-	$(foreach mode,func shift,$(1)/$(1).$(mode).sdc|constraints/$(1).$(mode).sdc)
+		$(1)/$(1)_$(call lower,$(corner)).spef|$(4)/parasitics/$(corner).spef \
+		$(foreach mode,func shift,$(1)/$(1).$(mode)_$(call lower,$(corner)).sdc|$(HANDOFF_WORK)/$(6)/sdc/$(1).$(mode)_$(call lower,$(corner)).sdc))
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # $(call handoff_design,DESIGN,SLICE_BUILD,ENGINE_LAYOUT,ENGINE_BUILD,SLICE_SIGNOFF,ENGINE_SIGNOFF,BUDGETS)
-handoff_design = $(call handoff_level,rse_slice,$(2),$(2),$(5),$(2)/abstract) rse_slice/rse_slice.budgets.toml|$(7) \
-	$(call handoff_level,rse_engine,$(3),$(4),$(6),$(HANDOFF_WORK)/$(1)/rse_engine)
+handoff_design = $(call handoff_level,rse_slice,$(2),$(2),$(5),$(2)/abstract,$(1)) rse_slice/rse_slice.budgets.toml|$(7) \
+	$(call handoff_level,rse_engine,$(3),$(4),$(6),$(HANDOFF_WORK)/$(1)/rse_engine,$(1))
+
+# Constraints of one mode at one corner for the chip's timer (flow/handoff_sdc.tcl): the project's SDC
+# counts each port budget from the register nearest the clock's mean arrival, which a helper of the
+# sign-off finds while the SDC is read. The helper's choices are written out by name, and a fresh
+# session that reads the written SDC alone must report the same slack on every path from an input and
+# to an output as the session that read the project's SDC; otherwise the file is not handed over.
+# $(call handoff_sdc,DESIGN,LEVEL,LAYOUT,SIGNOFF,SLICE_BUILD,MODE,CORNER)
+define handoff_sdc
+HANDOFF_SDC_$(1)_$(2)_$(6)_$(7) := $(HANDOFF_WORK)/$(1)/sdc/$(2).$(6)_$(call lower,$(7))
+HANDOFF_SDC_INPUTS_$(1)_$(2)_$(6)_$(7) := flow/handoff_sdc.tcl constraints/$(2).$(6).sdc \
+	$(3)/final/final.odb $(4)/parasitics/$(7).spef \
+	$(if $(filter rse_engine,$(2)),flow/engine/libraries.tcl tools/layout_hooks.tcl \
+		$(5)/abstract/rse_slice.lef $(5)/abstract/rse_slice_$(call lower,$(7)).lib,flow/slice/libraries.tcl)
+
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).inputs.sha256: handoff_$(1)_inputs FORCE
+	$$(call update_stamp,$$@,$$(HANDOFF_SDC_INPUTS_$(1)_$(2)_$(6)_$(7)))
+
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_LEVEL := $(2)
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export LIB_CORNER := $(7)
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_DB := $(3)/final/final.odb
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_SPEF := $(4)/parasitics/$(7).spef
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SLICE_BUILD := $(5)
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_IN := constraints/$(2).$(6).sdc
+
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc: export SDC_STEP := resolve
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc: export SDC_OUT := $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc: export SDC_REPORT := $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolve.rpt
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc: $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).inputs.sha256
+	rm -f $$@
+	$$(call run_layout,flow/handoff_sdc.tcl,$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolve.log)
+
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_STEP := check
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_OUT := $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: export SDC_REPORT := $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).check.rpt
+$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).sdc: $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolved.sdc
+	rm -f $$@
+	$$(call run_layout,flow/handoff_sdc.tcl,$$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).check.log)
+	@cmp -s $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolve.rpt $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).check.rpt || { \
+		echo "handoff: $$< gives other port slacks than constraints/$(2).$(6).sdc at $(7):" >&2; \
+		diff $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).resolve.rpt $$(HANDOFF_SDC_$(1)_$(2)_$(6)_$(7)).check.rpt | head -10 >&2; \
+		exit 1; }
+	cp $$< $$@
+endef
 
 HANDOFF_PAIRS_frozen := $(call handoff_design,frozen,$(SLICE_BUILD),$(ENGINE_BUILD),$(ENGINE_BUILD),$(SLICE_SIGNOFF),$(ENGINE_SIGNOFF),$(SLICE_BUDGETS))
 HANDOFF_PAIRS_eco := $(call handoff_design,eco,$(ECO_SLICE_BUILD),$(ECO_ENGINE_LAYOUT),$(ECO_ENGINE_BUILD),$(ECO_SLICE_SIGNOFF),$(ECO_ENGINE_SIGNOFF),$(ECO_SLICE_BUDGETS))
@@ -88,6 +132,11 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.sha256: $$(HANDOFF_FILES_$(1)) $(HANDOFF_WORK)/comm
 	mv $$@.new $$@
 endef
 
+$(foreach mode,func shift,$(foreach corner,SS TT FF,\
+	$(eval $(call handoff_sdc,frozen,rse_slice,$(SLICE_BUILD),$(SLICE_SIGNOFF),$(SLICE_BUILD),$(mode),$(corner))) \
+	$(eval $(call handoff_sdc,frozen,rse_engine,$(ENGINE_BUILD),$(ENGINE_SIGNOFF),$(SLICE_BUILD),$(mode),$(corner))) \
+	$(eval $(call handoff_sdc,eco,rse_slice,$(ECO_SLICE_BUILD),$(ECO_SLICE_SIGNOFF),$(ECO_SLICE_BUILD),$(mode),$(corner))) \
+	$(eval $(call handoff_sdc,eco,rse_engine,$(ECO_ENGINE_LAYOUT),$(ECO_ENGINE_SIGNOFF),$(ECO_SLICE_BUILD),$(mode),$(corner)))))
 $(eval $(call handoff_views,frozen,$(SLICE_BUILD),$(ENGINE_BUILD)))
 $(eval $(call handoff_views,eco,$(ECO_SLICE_BUILD),$(ECO_ENGINE_LAYOUT)))
 $(foreach design,frozen eco,$(foreach pair,$(HANDOFF_PAIRS_$(design)),\

@@ -130,10 +130,18 @@ For example, if the chip clocks its register that drives ``col_data`` level
 with the engine's registers, 440.5 ps after the engine's ``clk`` pin at SS,
 that register's clock-to-output and the wires to the pin have 400 ps.
 
-The constraints (``rse_engine.func.sdc`` and ``rse_engine.shift.sdc``) source
-the sign-off tool's ``at_mean_arrival``, which sets each budget against the
-register nearest the mean clock arrival (``-reference_pin``). A chip without
-it can give the budgets against the clock alone and add the mean arrival.
+The project's constraints (``rse_engine.func.sdc`` and ``rse_engine.shift.sdc``)
+call the sign-off tool's ``at_mean_arrival``, which sets each budget against
+the register nearest the mean clock arrival (``-reference_pin``). The
+hand-off's constraints name that register instead and need no helper: one
+file for each mode and corner, since the register nearest the mean is not
+the same at every corner (at SS and FF, the frozen engine's ``clk`` budgets
+count from two different registers). Each written file was read in a fresh
+session, and gave the same slack, to 0.001 ps, on every path from an input
+and to an output as the project's constraints gave in the same layout at
+the same corner; ``make handoff`` hands over no file that differs (run HO2).
+In a trial, naming another register moved those slacks by up to 3.8 ps,
+and the comparison failed (run HS1).
 
 Scan chains
 -----------
@@ -261,16 +269,17 @@ File                       Contents
 ``LEVEL_ss.lib``           Liberty view of the corner (also ``_tt`` and ``_ff``)
 ``LEVEL.v``                final netlist, without taps, fill and supply pins
 ``LEVEL_ss.spef``          parasitics of the sign-off run (also ``_tt`` and ``_ff``)
-``LEVEL.func.sdc``         constraints of the functional mode (``.shift.sdc`` for
-                           scan shift)
+``LEVEL.func_ss.sdc``      constraints of the functional mode at SS, each budget's
+                           reference register named (also ``_tt`` and ``_ff``, and
+                           ``.shift_ss.sdc`` and so on for scan shift)
 ``rse_slice.budgets.toml`` the slice's port budgets, read by its sign-off
 ========================== =========================================================
 
 ``frozen/MANIFEST.sha256`` (and ``eco/MANIFEST.sha256``) gives each file's
 SHA-256, and its first lines the commit and any change in the working tree.
 ``build/handoff/MANIFEST.sha256`` joins both. ``work/`` holds the logs, the
-checksums of the inputs and the view constraints, and is not part of the
-hand-off.
+checksums of the inputs, the view constraints, and the reports that each
+written constraints file was compared on, and is not part of the hand-off.
 
 Note that the kit's SRAMs have no layout, so their cells stay empty in the
 GDS. Sign-off extracts with one set of RC rules for every corner, so the three

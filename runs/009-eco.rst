@@ -134,7 +134,8 @@ Release runs
 three faults each failing their check) and on the ECO'd slice (RS2, 30
 checks). The engine's release runs are listed in the table of runs with their
 outcome. Release 1.0 is declared only when all four configurations have
-passed a release run on the committed record.
+passed a release run on the committed record; that was done in runs RS5 to
+RS8, in the release record.
 
 Hand-off
 --------

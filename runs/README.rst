@@ -155,6 +155,18 @@ RS3         cc4e65b rse_engine   ``signoff run --release`` on R4's engine, in a 
                                                                                   folder's report for the drop
 RS4         bd7b07b engine ECO   ``signoff run --release`` on R5's ECO'd engine   stopped unfinished at the session's
                                                                                   end, with every check passed so far
+RS5         0982651 rse_slice    ``make -j 4 release`` in R5's build:             SIGNOFF PASS, 30 checks; 3 faults
+                                 ``signoff run --release``                        fail their checks; record within 2%
+RS6         0982651 rse_engine   as RS5                                           SIGNOFF PASS, 31 checks; 6 faults
+                                                                                  fail their checks; record within 2%
+RS7         0982651 slice ECO    as RS5                                           SIGNOFF PASS, 30 checks; record
+                                                                                  within 2%
+RS8         0982651 engine ECO   as RS5                                           SIGNOFF PASS, 32 checks; 1 fault
+                                                                                  fails its check; record within 2%
+HS1         447150a both         hand-off constraints with a wrong reference      make stops on the file: other port
+                                 register (slice, functional, FF)                 slacks than the project's SDC
+HO2         447150a both         ``make -j 4 handoff`` on R5's build, constraints 70 files with manifests; all 24
+                                 per mode and corner                              constraints files time alike
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -172,3 +184,5 @@ Records
   checks' faults.
 - Descending and signed columns as a slice ECO: the layout change, the
   bench, and release candidate R5 with flat timing before and after.
+- Release 1.0: the build, the four release runs, the hand-off's
+  constraints, and what stays open.

@@ -102,7 +102,12 @@ slice's frozen table passed on outline, pins, pin order, ports, placement and
 clock tree (the four new registers on the clock tree listed as exceptions),
 with 82 nets rerouted. The ECO'd engine's passed on its ports, netlist and
 clock tree. Its layout is the frozen engine's DEF, used as it is, since the
-ECO'd slice's abstract is byte for byte the frozen one.
+ECO'd slice's abstract is byte for byte the frozen one. Its outline, pins and
+placement are therefore unchanged by construction, and are not in its frozen
+table: tried with the frozen engine's DEF as the start (trial FZ1, on R5's
+build), sign-off refused the table ("frozen.start is the final layout
+itself"), and the frozen database can't serve as the start, since its schema
+is newer than the one sign-off's reader takes.
 
 Flat timing of both levels with sign-off's parasitics, before the ECO (FT6)
 and after it (FT7), with the slice budgets checked in all four placements:

@@ -167,6 +167,10 @@ HS1         447150a both         hand-off constraints with a wrong reference    
                                  register (slice, functional, FF)                 slacks than the project's SDC
 HO2         447150a both         ``make -j 4 handoff`` on R5's build, constraints 70 files with manifests; all 24
                                  per mode and corner                              constraints files time alike
+FZ1         0982651 engine ECO   ``--only frozen`` with the frozen engine's DEF,  refused: the start is the final
+                                 then its database, as the start, keeping         layout itself; the database's schema
+                                 outline, pins and placement                      is newer than sign-off's reader
+CI6         04cd0d0 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 31 s
 =========== ======= ============ ================================================ =====================================
 
 Records

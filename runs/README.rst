@@ -171,6 +171,7 @@ FZ1         0982651 engine ECO   ``--only frozen`` with the frozen engine's DEF,
                                  then its database, as the start, keeping         layout itself; the database's schema
                                  outline, pins and placement                      is newer than sign-off's reader
 CI6         04cd0d0 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 31 s
+CI7         280ed70 both         ``.ci/run`` on a clean clone, empty HOME         pass in 18 min 6 s
 =========== ======= ============ ================================================ =====================================
 
 Records

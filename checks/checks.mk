@@ -5,6 +5,8 @@ include tools/checks.mk
 
 SLICE_BUILD ?= build/rse_slice
 ENGINE_BUILD ?= build/rse_engine
+CHECK_SLICE ?= $(SLICE_BUILD)
+CHECK_ENGINE ?= $(ENGINE_BUILD)
 SLICE_SIGNOFF ?= build/signoff/rse_slice
 ENGINE_SIGNOFF ?= build/signoff/rse_engine
 CHECKS_BUILD ?= build/checks
@@ -15,10 +17,10 @@ CELL_MODELS := $(CHECK_KIT)/verilog/stdcell
 SLICE_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeregfile_64x64.v
 ENGINE_MODELS := tb/models/fakeram7_256x256.v $(SLICE_MODELS)
 
-.PHONY: own_checks scan_shift scan_shift_slice scan_shift_engine reset_xcheck reset_xcheck_rtl \
+.PHONY: own_checks scan_shift scan_shift_slice scan_shift_engine check_scan reset_xcheck reset_xcheck_rtl \
 	reset_xcheck_netlist check_targets
 
-own_checks: scan_shift reset_xcheck check_targets
+own_checks: scan_shift check_scan reset_xcheck check_targets
 
 # Scan flush of each level's final netlist
 scan_shift: scan_shift_slice scan_shift_engine
@@ -27,25 +29,28 @@ SCAN_SLICE := $(CHECKS_BUILD)/scan_shift/rse_slice
 
 scan_shift_slice:
 	mkdir -p $(SCAN_SLICE)
-	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SLICE_BUILD)/final/rse_slice.v --top rse_slice \
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECK_SLICE)/final/rse_slice.v --top rse_slice \
 		--kit $(CELL_MODELS) $(addprefix --model ,$(SLICE_MODELS)) --testbench tb/scan/rse_slice_scan_tb.sv \
 		--out $(SCAN_SLICE) > $(SCAN_SLICE)/prepare.log || { cat $(SCAN_SLICE)/prepare.log; exit 1; }
 	$(call run_netlist_simulation,$(SCAN_SLICE)/files.f,rse_slice_scan_tb,$(SCAN_SLICE)/simulation.log)
 	$(PYTHON) scripts/scan_shift.py verdict --chains $(SCAN_SLICE)/chains.json --log $(SCAN_SLICE)/simulation.log \
-		--name $(SLICE_BUILD)
+		--name $(CHECK_SLICE)
+
+# Chains traced on each level's final database, every flop on one or listed in checks/scan_kept_off.txt
+check_scan: slice_check_scan engine_check_scan
 
 # The engine runs with the slices' own final netlists inside, so chains 0 to 15 cross both levels.
 SCAN_ENGINE := $(CHECKS_BUILD)/scan_shift/rse_engine
 
 scan_shift_engine:
 	mkdir -p $(SCAN_ENGINE)
-	$(PYTHON) scripts/scan_shift.py prepare --netlist $(ENGINE_BUILD)/final/rse_engine.v --top rse_engine \
-		--block $(SLICE_BUILD)/final/rse_slice.v --kit $(CELL_MODELS) $(addprefix --model ,$(ENGINE_MODELS)) \
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(CHECK_ENGINE)/final/rse_engine.v --top rse_engine \
+		--block $(CHECK_SLICE)/final/rse_slice.v --kit $(CELL_MODELS) $(addprefix --model ,$(ENGINE_MODELS)) \
 		--testbench tb/scan/rse_engine_scan_tb.sv --out $(SCAN_ENGINE) > $(SCAN_ENGINE)/prepare.log \
 		|| { cat $(SCAN_ENGINE)/prepare.log; exit 1; }
 	$(call run_netlist_simulation,$(SCAN_ENGINE)/files.f,rse_engine_scan_tb,$(SCAN_ENGINE)/simulation.log)
 	$(PYTHON) scripts/scan_shift.py verdict --chains $(SCAN_ENGINE)/chains.json --log $(SCAN_ENGINE)/simulation.log \
-		--name "$(ENGINE_BUILD) with $(SLICE_BUILD)"
+		--name "$(CHECK_ENGINE) with $(CHECK_SLICE)"
 
 # Four-state reset of the engine, RTL and final netlists
 reset_xcheck: reset_xcheck_rtl reset_xcheck_netlist
@@ -62,12 +67,12 @@ reset_xcheck_rtl:
 	$(PYTHON) scripts/reset_xcheck.py --log $(XCHECK_RTL)/simulation.log --name RTL
 
 reset_xcheck_netlist:
-	$(PYTHON) scripts/scan_shift.py files --netlist $(ENGINE_BUILD)/final/rse_engine.v \
-		--block $(SLICE_BUILD)/final/rse_slice.v --kit $(CELL_MODELS) $(addprefix --model ,$(ENGINE_MODELS)) \
+	$(PYTHON) scripts/scan_shift.py files --netlist $(CHECK_ENGINE)/final/rse_engine.v \
+		--block $(CHECK_SLICE)/final/rse_slice.v --kit $(CELL_MODELS) $(addprefix --model ,$(ENGINE_MODELS)) \
 		--testbench $(XCHECK_BENCH) --out $(XCHECK_NETLIST)
 	$(call run_netlist_simulation,$(XCHECK_NETLIST)/files.f,rse_engine_xcheck_tb,$(XCHECK_NETLIST)/simulation.log)
 	$(PYTHON) scripts/reset_xcheck.py --log $(XCHECK_NETLIST)/simulation.log \
-		--name "$(ENGINE_BUILD) with $(SLICE_BUILD)"
+		--name "$(CHECK_ENGINE) with $(CHECK_SLICE)"
 
 # Targets of the specification on the final layouts
 TARGETS_DIR := $(CHECKS_BUILD)/check_targets

@@ -82,11 +82,15 @@ $(SLICE_BUILD)/gds/rse_slice.gds: $(SLICE_BUILD)/gds/inputs.sha256
 slice_gds: $(SLICE_BUILD)/gds/rse_slice.gds
 
 # Scan chains traced on the final database
-slice_check_scan: export CHECK_DATABASE = $(SLICE_BUILD)/final/final.odb
+# SLICE_SCAN_DATABASE points the check at another routed slice, such as an ECO's.
+SLICE_SCAN_DATABASE ?= $(SLICE_BUILD)/final/final.odb
+slice_check_scan: export CHECK_DATABASE = $(SLICE_SCAN_DATABASE)
 slice_check_scan: export CHECK_LEFS = $(KIT)/lef/fakeram7_256x32.lef $(KIT)/lef/fakeregfile_64x64.lef
 slice_check_scan: export CHECK_CHAINS = 0 1 2 3
-slice_check_scan: $(SLICE_BUILD)/final/final.odb
-	$(call run_layout,scripts/check_scan.tcl,$(SLICE_BUILD)/final/check_scan.log)
+slice_check_scan: export CHECK_LEVEL = rse_slice
+slice_check_scan: export CHECK_OFF_CHAIN = checks/scan_kept_off.txt
+slice_check_scan: $(SLICE_SCAN_DATABASE)
+	$(call run_layout,scripts/check_scan.tcl,$(dir $(SLICE_SCAN_DATABASE))check_scan.log)
 
 # Placed timing and checks
 $(SLICE_BUILD)/report/inputs.sha256: flow/slice/report.tcl $(SLICE_COMMON) $(SLICE_BUILD)/repair/repair.odb FORCE
@@ -224,6 +228,8 @@ engine_final: $(ENGINE_BUILD)/final/final.odb
 engine_check_scan: export CHECK_DATABASE = $(ENGINE_BUILD)/final/final.odb
 engine_check_scan: export CHECK_LEFS = $(KIT)/lef/fakeram7_256x256.lef $(SLICE_ABSTRACT)/rse_slice.lef
 engine_check_scan: export CHECK_CHAINS = 16 17 18 19 20
+engine_check_scan: export CHECK_LEVEL = rse_engine
+engine_check_scan: export CHECK_OFF_CHAIN = checks/scan_kept_off.txt
 engine_check_scan: $(ENGINE_BUILD)/final/final.odb
 	$(call run_layout,scripts/check_scan.tcl,$(ENGINE_BUILD)/final/check_scan.log)
 

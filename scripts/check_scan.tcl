@@ -36,6 +36,7 @@ proc reached {net inversions} {
 }
 
 set visited 0
+set on_chain {}
 foreach chain $chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set inversions 0
@@ -53,8 +54,14 @@ foreach chain $chains {
             }
             break
         }
+        set name [string map {\\ {}} [[$load getInst] getName]]
+        if {[dict exists $on_chain $name]} {
+            lappend faults "chain $chain comes back to $name"
+            break
+        }
         incr length
         incr inversions
+        dict set on_chain $name $chain
         set net [[[$load getInst] findITerm QN] getNet]
     }
     if {$inversions % 2 != 0} {
@@ -64,16 +71,47 @@ foreach chain $chains {
     puts [format "check_scan: chain %d has %d flops and %d inversions" $chain $length $inversions]
 }
 
-set scan_flops 0
+# Every flop of the level is on a chain, or listed as kept off with its reason
+set off_chain {}
+set list_channel [open $env(CHECK_OFF_CHAIN)]
+foreach line [split [read $list_channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S.*)$} $line -> level pattern reason]} {
+        error "check_scan: cannot read the line '$line' of $env(CHECK_OFF_CHAIN)"
+    }
+    if {$level eq $env(CHECK_LEVEL)} { dict set off_chain $pattern 0 }
+}
+close $list_channel
+
+set flops 0
+set kept_off 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $master_name]} continue
+    incr flops
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $on_chain $name]} continue
+    set listed 0
+    dict for {pattern count} $off_chain {
+        if {[regexp $pattern $name]} {
+            dict incr off_chain $pattern
+            set listed 1
+        }
+    }
+    if {$listed} {
+        incr kept_off
+    } else {
+        lappend faults "$name ($master_name) is on no chain and not listed as kept off"
+    }
 }
-if {$visited != $scan_flops} {
-    lappend faults "the chains hold $visited flops of $scan_flops scan flops"
+dict for {pattern count} $off_chain {
+    if {$count == 0} { lappend faults "the kept-off entry $pattern matches no flop off the chains" }
 }
+puts [format "check_scan: %d flops, %d on the chains, %d kept off as listed" $flops $visited $kept_off]
+if {$flops == 0} { lappend faults "the level has no flops" }
 
 if {[llength $faults] > 0} {
     foreach text $faults { puts "check_scan: FAIL $text" }
     error "check_scan: [llength $faults] faults"
 }
-puts "check_scan: PASS, $visited flops on [llength $chains] chains"
+puts "check_scan: PASS, $visited flops on [llength $chains] chains, $kept_off kept off as listed"

@@ -9,7 +9,7 @@ SLICE_BUDGETS ?= signoff/rse_slice.budgets.toml
 
 # The ECO changes the slice alone: the engine keeps its frozen database, netlist and parasitics, and
 # takes a new GDS, new Liberty views and the ECO'd slice.
-ECO_SLICE_BUILD ?= $(or $(ECO_BUILD),build/eco/rse_slice)
+ECO_SLICE_BUILD ?= $(or $(ECO_SLICE),build/eco/rse_slice_scan)
 ECO_ENGINE_BUILD ?= build/eco/rse_engine
 ECO_ENGINE_LAYOUT ?= $(ENGINE_BUILD)
 ECO_SLICE_SIGNOFF ?= build/signoff/rse_slice_eco

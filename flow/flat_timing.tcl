@@ -12,6 +12,18 @@ set modes {func shift}
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $report_dir
 
+# Slice pins to report in every copy, such as the scan hops of an ECO (FLAT_WATCH_PINS, a file of
+# one instance/pin a line)
+set watch_pins {}
+if {[info exists env(FLAT_WATCH_PINS)] && $env(FLAT_WATCH_PINS) ne ""} {
+    set watch_channel [open $env(FLAT_WATCH_PINS)]
+    foreach line [split [read $watch_channel] "\n"] {
+        if {[string trim $line] ne ""} { lappend watch_pins [string trim $line] }
+    }
+    close $watch_channel
+    if {[llength $watch_pins] == 0} { error "flat timing: $env(FLAT_WATCH_PINS) names no pin" }
+}
+
 # One slice SPEF serves every copy, unless a list gives each copy its own.
 set slice_spefs $env(FLAT_SLICE_SPEF)
 if {[llength $slice_spefs] == 1} { set slice_spefs [lrepeat [llength $slices] $slice_spefs] }
@@ -163,6 +175,8 @@ puts $budget_report [format "%-6s %-9s %-7s %10s %10s %10s  %s" mode slice side 
 # Worst outside delay of each interface over the four copies, which sets its budget
 set interface_report [open $report_dir/interfaces.rpt w]
 puts $interface_report [format "%-6s %-10s %-7s %10s %10s %10s  %s" mode interface side outside_ps budget_ps margin_ps port]
+set watch_report [open $report_dir/watched.rpt w]
+puts $watch_report [format "%-6s %-9s %10s %10s  %s" mode slice setup_ps hold_ps pin]
 
 read_verilog $slice_netlist
 read_verilog $engine_netlist
@@ -192,6 +206,32 @@ foreach mode $modes {
     if {$hold_wns < 0} { lappend failures "$mode $corner: hold WNS $hold_wns ps" }
     report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/setup_$mode.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
+
+    # Watched pins
+    # In the functional mode scan_en is held low, so a scan input has no path there. The shift
+    # mode must time every watched pin.
+    foreach slice $slices {
+        foreach name $watch_pins {
+            set pin [get_pins -quiet $slice/$name]
+            if {[llength $pin] != 1} {
+                lappend failures "$mode $corner: no pin $slice/$name"
+                continue
+            }
+            set slacks {}
+            foreach side {max min} {
+                set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+                lappend slacks [expr {$path eq "" ? "untimed" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+            }
+            lassign $slacks setup hold
+            puts $watch_report [format "%-6s %-9s %10s %10s  %s" $mode $slice $setup $hold $name]
+            if {$mode eq "shift" && "untimed" in $slacks} {
+                lappend failures "$mode $corner: $slice/$name is untimed in shift mode"
+            }
+            foreach slack $slacks side {setup hold} {
+                if {$slack ne "untimed" && $slack < 0} { lappend failures "$mode $corner: $slice/$name $side slack $slack ps" }
+            }
+        }
+    }
 
     # Port budgets at each slice copy
     # An input uses its late arrival at the slice pin, counted from the slice's mean clock arrival.
@@ -252,6 +292,7 @@ foreach mode $modes {
 close $summary
 close $budget_report
 close $interface_report
+close $watch_report
 
 set verdict [open $report_dir/verdict.rpt w]
 if {[llength $failures] == 0} {

@@ -251,6 +251,7 @@ FLAT_SLICE_RUN ?= build/signoff/rse_slice
 FLAT_ENGINE_RUN ?= build/signoff/rse_engine
 FLAT_BUDGETS ?= $(SLICE_BUDGETS)
 FLAT_DIR ?= build/flat_timing
+FLAT_WATCH_PINS ?=
 
 .PHONY: flat_timing flat_timing_ss flat_timing_ff
 
@@ -262,6 +263,7 @@ flat_timing_ss flat_timing_ff: export FLAT_ENGINE_NETLIST = $(FLAT_ENGINE_RUN)/l
 flat_timing_ss flat_timing_ff: export FLAT_SLICE_SPEF ?= $(FLAT_SLICE_RUN)/parasitics/$(FLAT_CORNER).spef
 flat_timing_ss flat_timing_ff: export FLAT_ENGINE_SPEF = $(FLAT_ENGINE_RUN)/parasitics/$(FLAT_CORNER).spef
 flat_timing_ss flat_timing_ff: export FLAT_BUDGETS := $(FLAT_BUDGETS)
+flat_timing_ss flat_timing_ff: export FLAT_WATCH_PINS := $(FLAT_WATCH_PINS)
 flat_timing_ss flat_timing_ff:
 	$(call run_layout,flow/flat_timing.tcl,$(FLAT_REPORT_DIR)/flat_timing.log)
 
@@ -271,6 +273,7 @@ flat_timing:
 	$(MAKE) flat_timing_ss || status=1; \
 	$(MAKE) flat_timing_ff || status=1; \
 	cat $(FLAT_DIR)/SS/summary.rpt $(FLAT_DIR)/FF/summary.rpt $(FLAT_DIR)/*/verdict.rpt 2>/dev/null | sed -n '1,40p'; \
+	grep -h '^shift' $(FLAT_DIR)/*/watched.rpt 2>/dev/null | sort -k4,4n | sed -n '1,4p'; \
 	exit $$status
 
 # Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)

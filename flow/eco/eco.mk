@@ -152,13 +152,14 @@ eco_signoff_engine: eco_engine_gds eco_abstract
 	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF)
 
 # Flat timing after the ECO, with the ECO'd slice's sign-off netlist and parasitics in all four
-# copies, beside flat timing of the frozen design (make flat_timing)
+# copies, beside flat timing of the frozen design (make flat_timing). The scan ECO's new hops are
+# reported in every copy, and must be timed in the shift mode.
 
 .PHONY: eco_flat_timing eco_own_checks
 
 eco_flat_timing:
 	$(MAKE) flat_timing FLAT_SLICE_RUN=$(ECO_SLICE_SIGNOFF) FLAT_ENGINE_RUN=$(ECO_ENGINE_SIGNOFF) \
-		FLAT_DIR=build/flat_timing_eco
+		FLAT_DIR=build/flat_timing_eco FLAT_WATCH_PINS=$(ECO_SLICE)/final/new_hops.txt
 
 # Scan flush and four-state reset of the netlists with the ECO'd slice inside, its chains, and the port check
 eco_own_checks:

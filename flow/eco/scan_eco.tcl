@@ -399,6 +399,13 @@ foreach mode {func shift} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 close $summary
+
+# SI pins of the new hops, which flat timing reports in every slice copy
+set hop_channel [open $report_dir/new_hops.txt w]
+foreach si [lsort -unique [checked_pins]] {
+    puts $hop_channel "[plain [[$si getInst] getName]]/SI"
+}
+close $hop_channel
 if {$worst < 0} {
     error "scan_eco: timing misses by [format %.1f [expr {-$worst}]] ps, see $report_dir/summary.rpt"
 }

@@ -1,9 +1,9 @@
 include = "signoff/rse_engine.limits.toml"
 design = "designs/rse_engine_eco.json"
 
-# The ECO'd slice, the slice's ECO sign-off run and the frozen engine (-D eco_build=... moves any)
+# The ECO'd slice, the slice's ECO sign-off run and the frozen engine (-D eco_slice=... moves any)
 [vars]
-eco_build = "build/eco/rse_slice"
+eco_slice = "build/eco/rse_slice_scan"
 eco_engine_build = "build/eco/rse_engine"
 eco_slice_signoff = "build/signoff/rse_slice_eco"
 frozen_engine = "build/rse_engine"
@@ -41,9 +41,9 @@ load_ff = 10
 # The ECO'd slice's abstract and timing views, one corner each
 [[macro]]
 name = "rse_slice"
-lef = "$eco_build/abstract/rse_slice.lef"
-gds = "$eco_build/gds/rse_slice.gds"
-lib = { slow = "$eco_build/abstract/rse_slice_ss.lib", typical = "$eco_build/abstract/rse_slice_tt.lib", fast = "$eco_build/abstract/rse_slice_ff.lib" }
+lef = "$eco_slice/abstract/rse_slice.lef"
+gds = "$eco_slice/gds/rse_slice.gds"
+lib = { slow = "$eco_slice/abstract/rse_slice_ss.lib", typical = "$eco_slice/abstract/rse_slice_tt.lib", fast = "$eco_slice/abstract/rse_slice_ff.lib" }
 report = "$eco_slice_signoff/report.json"
 
 # The top is the frozen engine as it stands. Its DEF is the frozen file, and only its GDS is merged

@@ -208,8 +208,8 @@ foreach mode $modes {
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
 
     # Watched pins
-    # In the functional mode scan_en is held low, so a scan input has no path there. The shift
-    # mode must time every watched pin.
+    # A scan input may have no path in the functional mode, where sign-off holds scan_en low, so
+    # only the shift mode must time every watched pin.
     foreach slice $slices {
         foreach name $watch_pins {
             set pin [get_pins -quiet $slice/$name]

@@ -15,9 +15,9 @@ Running it
 
 ``make eco_slice`` builds the patched copy, its synthesis, the ECO layout, the
 scan ECO on top of it (see Scan ECO), and the GDS and the abstract and timing
-views of the result. ``make eco_equivalence`` proves the ECO'd netlist equal
-to the patched RTL, and ``make eco_engine_gds`` merges the engine's GDS again
-with the ECO'd slice inside.
+views of the result, and proves the ECO'd netlist equal to the patched RTL
+(``make eco_equivalence`` alone). ``make eco_engine_gds`` merges the engine's
+GDS again with the ECO'd slice inside.
 ``make eco_signoff_slice`` and then ``make eco_signoff_engine`` sign both
 levels off with ``signoff/rse_slice_eco.toml`` and
 ``signoff/rse_engine_eco.toml``.

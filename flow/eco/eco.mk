@@ -103,7 +103,7 @@ $(foreach corner,ss tt ff,$(eval $(call eco_view,$(corner))))
 
 eco_abstract: $(ECO_VIEWS)
 
-eco_slice: eco_gds eco_abstract eco_synth
+eco_slice: eco_gds eco_abstract eco_synth eco_equivalence
 
 # Equivalence of the ECO netlist with the patched RTL
 $(ECO_SLICE)/equivalence/inputs.sha256: $(ECO_SLICE)/final/final.odb $(ECO_BUILD)/synth/rse_slice.v FORCE

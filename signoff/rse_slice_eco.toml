@@ -1,10 +1,11 @@
 include = ["signoff/rse_slice.limits.toml", "signoff/rse_slice.budgets.toml"]
 design = "designs/rse_slice_eco.json"
 
-# The ECO build and the frozen slice it starts from (-D eco_build=... moves either)
+# Synthesis of the patched RTL, the ECO'd slice and the layout it starts from (-D eco_build=... moves any)
 [vars]
 eco_build = "build/eco/rse_slice"
-frozen_start = "build/rse_slice/final/final.def"
+eco_slice = "build/eco/rse_slice_scan"
+frozen_start = "build/eco/rse_slice/final/final.def"
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -19,6 +20,14 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
+# The slice on its ports
+[[extra_bench]]
+top = "rse_slice_tb"
+files = ["build/eco/src/tb/rse_slice_tb.sv"]
+inc = ["build/eco/src/tb"]
+plusargs = ["+test=clear", "+test=hold", "+test=alternate", "+test=random +seed=1", "+test=random +seed=2"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_slice.func.sdc"]
@@ -29,8 +38,8 @@ sdc = ["constraints/rse_slice.shift.sdc"]
 
 [files]
 synth = "$eco_build/synth/rse_slice.v"
-def = "$eco_build/final/final.def"
-gds = "$eco_build/gds/rse_slice.gds"
+def = "$eco_slice/final/final.def"
+gds = "$eco_slice/gds/rse_slice.gds"
 
 # The four chains are stitched by location after placement, so the RTL has the scan ports but
 # not the chains. Functional mode holds scan_en low.
@@ -40,16 +49,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the scan_en buffer tree are built in layout, after synthesis"
 
-# The ECO adds cells to the routed slice, so only its outline, pins, ports, placement and clock
-# tree stay as they were.
+# The start is release 1.0's ECO'd slice, which holds the first ECO's cells as well as every frozen
+# one. Its outline and pins equal the frozen slice's by release 1.0's own table, and the abstract
+# is compared with the frozen one byte for byte before the engine's GDS is merged.
 [frozen]
 start = "$frozen_start"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 except = ["ctl_flags_q[0]$_DFF_P_", "ctl_flags_q[1]$_DFF_P_", "ctl_digits_q[0]$_DFF_P_", "ctl_digits_q[1]$_DFF_P_"]
-reason = "the change needs registers of ctl_flags and ctl_digits, which synthesis of the frozen RTL dropped as unread, and they join the clock leaf of ctl_digit_q"
+reason = "the scan ECO replaces the first ECO's four plain registers by scan flops of the same name on the slice's chains, and legalizing the wider cells moves each by at most 1.4 um"
 
 # Column cycles of the bench's workload runs, random 32-bit ascending and descending signed,
 # held to the engine's target
 [[goal]]
 figure = "bench_max_column_cycles"
 max = 7500
+
+# The scan check on the routed slice, seen to fail on release 1.0's ECO'd slice in its place
+[[fault]]
+name = "check_scan_release_1_0"
+build = "cp build/eco/rse_slice/final/final.odb build/eco/rse_slice_scan/final/final.odb"
+command = "make -o build/eco/rse_slice_scan/final/final.odb slice_check_scan SLICE_SCAN_DATABASE=build/eco/rse_slice_scan/final/final.odb"
+says = "is on no chain and not listed as kept off"
+needs = ["build/eco/rse_slice/final/final.odb", "build/eco/rse_slice_scan/final/final.odb"]
+release = true

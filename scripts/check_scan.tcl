@@ -85,6 +85,7 @@ close $list_channel
 
 set flops 0
 set kept_off 0
+set unlisted {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $master_name]} continue
@@ -101,7 +102,7 @@ foreach inst [$block getInsts] {
     if {$listed} {
         incr kept_off
     } else {
-        lappend faults "$name ($master_name) is on no chain and not listed as kept off"
+        lappend unlisted "$name ($master_name)"
     }
 }
 dict for {pattern count} $off_chain {
@@ -109,6 +110,18 @@ dict for {pattern count} $off_chain {
 }
 puts [format "check_scan: %d flops, %d on the chains, %d kept off as listed" $flops $visited $kept_off]
 if {$flops == 0} { lappend faults "the level has no flops" }
+
+# A cut chain leaves every flop behind the cut off the chains, so only the first few are named
+# and the chain faults come last, where a log's tail shows them.
+set shown 8
+set first {}
+if {[llength $unlisted] > $shown} {
+    lappend first "[llength $unlisted] flops in all are on no chain and not listed as kept off"
+}
+foreach flop [lrange $unlisted 0 [expr {$shown - 1}]] {
+    lappend first "$flop is on no chain and not listed as kept off"
+}
+set faults [concat $first $faults]
 
 if {[llength $faults] > 0} {
     foreach text $faults { puts "check_scan: FAIL $text" }

@@ -38,6 +38,13 @@ E0       (trial) rse_slice    ECO on R2's slice  +29.8     0         +11.5     0
 R5       a69566f rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
 R5       a69566f rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.1%   52,098 (130,922 in all)
 R5       a69566f slice ECO    ECO, extracted     +29.8     0         +11.5     0        0         54.3%   19,721
+SE0      (trial) slice ECO    scan ECO,          +29.8     0         +11.5     0        0         54.3%   19,722
+                              extracted
+R6       81afbc6 rse_slice    final, extracted   +41.6     0         +10.4     0        0         54.3%   19,706
+R6       81afbc6 rse_engine   final, extracted   +27.1     0         +13.4     0        0         74.1%   52,098 (130,922 in all)
+R6       81afbc6 slice ECO    ECO, extracted     +29.8     0         +11.5     0        0         54.3%   19,721
+R6       81afbc6 slice ECO    scan ECO,          +29.8     0         +11.5     0        0         54.3%   19,722
+                              extracted
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -55,7 +62,12 @@ build of the frozen design, made by ``make -j 2 signoff`` in a clean clone of
 commit d94b3e1; it reproduced R2's slice and R3's engine exactly. E0 is the
 descending and signed ECO stage on R2's slice in a scratch build. R5 is the
 release candidate, made by ``make -j 2 signoff`` in a clean clone of commit
-a69566f: both frozen levels as in R4 and the ECO as in E0. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+a69566f: both frozen levels as in R4 and the ECO as in E0. SE0 is the scan ECO stage
+of commit 0369129 on the first ECO's slice, in a scratch build of commit
+57f4ee5. R6 is the release
+candidate of release 1.1, made by ``make -j 2 signoff`` in a clean clone of
+commit 81afbc6: both frozen levels and the first ECO as in R5, and the scan
+ECO's DEF equal to SE0's. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -172,6 +184,42 @@ FZ1         0982651 engine ECO   ``--only frozen`` with the frozen engine's DEF,
                                  outline, pins and placement                      is newer than sign-off's reader
 CI6         04cd0d0 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 31 s
 CI7         280ed70 both         ``.ci/run`` on a clean clone, empty HOME         pass in 18 min 6 s
+M3          0369129 rse_slice    mutants, ``--seed 11``, with the slice bench     28 of 30, 18 of 20; survivors 10,
+                                                                                  13, 100 and 104, each with its
+                                                                                  reason in ``tb/README.rst``
+M4          0369129 rse_slice    mutants, default seed, with the slice bench      29 of 30, 18 of 20, as S9
+SC1         8f46a4c slice ECO    scan check counting every flop, on release       FAIL: 5,863 flops, 5,859 on the
+                                 1.0's ECO'd slice                                chains; the four ECO registers on
+                                                                                  no chain
+SC2         8f46a4c slice ECO    scan check on SE0                                PASS: 5,863 flops on 4 chains
+SC3         8f46a4c both         scan check on the frozen slice and engine        PASS: slice 5,859 flops; engine
+                                                                                  10,880 on 5 chains, 20 kept off as
+                                                                                  listed
+SE1         0369129 slice ECO    whole sign-off of SE0, before the slice bench    SIGNOFF PASS, 30 checks; setup
+                                 joined the configuration                         +61.2 ps, hold +9.5 ps; frozen
+                                                                                  passes with the 4 listed changes
+FW1         ed9c141 both         flat timing at SS of the frozen design with      FAIL: no pin u_slice0/ctl_flags_q[0]
+                                 watched pins of the scan ECO                     and the others, as planted
+SF1         81afbc6 slice ECO    ``--only faults`` with release 1.0's slice       the fault fails the scan check: "is
+                                 planted in the scan check (release bar off in a  on no chain and not listed as kept
+                                 scratch copy of the configuration)               off"
+SE2         81afbc6 engine ECO   whole sign-off of SE0 in the engine              stopped after 40 minutes to free
+                                                                                  memory for R6; 20 checks passed,
+                                                                                  none failed
+S11         81afbc6 rse_slice    whole sign-off of R6, ``--record``               SIGNOFF PASS, 28 checks; as S9
+S12         81afbc6 rse_engine   whole sign-off of R6, ``--record``               SIGNOFF PASS, 29 checks; as S10
+ES3         81afbc6 slice ECO    whole sign-off of R6's scan ECO'd slice,         SIGNOFF PASS, 29 checks; setup
+                                 ``--record``                                     +61.2 ps, hold +9.5 ps; mutants 29
+                                                                                  of 30 and 18 of 20 with the slice
+                                                                                  bench; frozen: 4 listed changes
+RS9         81afbc6 rse_slice    ``signoff run --release`` in R6's build          SIGNOFF FAIL on faults alone: the
+                                                                                  cut-chain fault's message was hidden
+                                                                                  behind 1,447 off-chain flops in the
+                                                                                  log's tail
+RS11        81afbc6 slice ECO    ``signoff run --release`` in R6's build          SIGNOFF PASS, 31 checks; the release
+                                                                                  1.0 fault fails the scan check
+CI8         81afbc6 both         ``.ci/run`` on a clean clone, empty HOME         pass in 20 min 39 s (machine shared
+                                                                                  with R6)
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -12,9 +12,9 @@ stream and APB port.
 
 What the ports and registers do is defined in the Caribou-RSE interface, and
 how the engine is built in the Caribou-RSE specification. The figures below
-are those of release candidate R5 (commit a69566f) unless another run is
-named, and R5 reproduced the figures of release builds R3 and R4 for the
-frozen design. Every timing, power and drop figure rests on the kit's SRAM views, which
+are those of release candidate R6 (commit 81afbc6, release 1.1) unless
+another run is named, and R6 reproduced the figures of release candidate R5
+(release 1.0) and of release builds R3 and R4 for the frozen design. Every timing, power and drop figure rests on the kit's SRAM views, which
 are typical only, and is therefore an estimate.
 
 Abstract
@@ -147,15 +147,20 @@ Scan chains
 -----------
 
 The engine has 21 chains. In shift mode ``scan_en`` is high and both clocks
-run at 10 ns, and every flop but the synchronizers is on a chain. The kit's
-scan flop has only an inverted output, so each flop inverts, and a chain of
-odd length ends on an inverter. A flush therefore leaves ``scan_out`` as it
-entered ``scan_in``. Every chain flushed at both levels in run OC3.
+run at 10 ns, and every flop but the top's 20 synchronizer flops is on a
+chain. ``checks/scan_kept_off.txt`` lists those with their reason, and the
+scan check of each routed level fails on any other flop that is on no chain.
+The kit's scan flop has only an inverted output, so each flop inverts, and a
+chain of odd length ends on an inverter. A flush therefore leaves
+``scan_out`` as it entered ``scan_in``. In release 1.1 each slice's chain 0
+also holds the four registers of the descending and signed ECO (the column's
+flags and digit count), which the scan ECO put on it. Every chain flushed at
+both levels in run OC8.
 
 ========== ======== ============ ================== ======================
 Chains     Clock    Through      Flops              Ports at x (um)
 ========== ======== ============ ================== ======================
-0 to 3     ``clk``  ``u_slice0`` 1,464 (chain 0),   54.9 to 55.8
+0 to 3     ``clk``  ``u_slice0`` 1,468 (chain 0),   54.9 to 55.8
                                  1,465 (1 to 3)
 4 to 7     ``clk``  ``u_slice1`` as chains 0 to 3   158.5 to 159.5
 8 to 11    ``clk``  ``u_slice2`` as chains 0 to 3   344.9 to 345.8
@@ -164,6 +169,9 @@ Chains     Clock    Through      Flops              Ports at x (um)
                                  2,691 (17 to 19)
 20         ``pclk`` the top      117                44.0 to 47.7
 ========== ======== ============ ================== ======================
+
+Release 1.0's slice has 1,464 flops on chain 0, and its four ECO registers
+are on no chain.
 
 The views are written in the functional mode, where ``scan_en`` is held low,
 so they have no arc at ``scan_en``. Its timing is that of the engine's
@@ -340,12 +348,14 @@ The ECO'd design
 ----------------
 
 The descending and signed columns are an ECO on the routed slice, described
-in the specification's Descending and signed columns section. It keeps the
-slice's outline, pins and placement, so the engine keeps its own layout.
+in the specification's Descending and signed columns section, and a second
+ECO, the scan ECO, puts the four registers that the first one added on the
+slice's chains. Both keep the slice's outline, pins and placement, so the
+engine keeps its own layout.
 ``eco/`` holds the ECO'd design:
 
-- every file of ``rse_slice``, from the ECO build (``ECO_SLICE_BUILD``,
-  default ``build/eco/rse_slice``) and its sign-off run
+- every file of ``rse_slice``, from the scan ECO's build (``ECO_SLICE_BUILD``,
+  default ``build/eco/rse_slice_scan``) and its sign-off run
   (``ECO_SLICE_SIGNOFF``, default ``build/signoff/rse_slice_eco``)
 - the engine's GDS, with the ECO'd slice inside (``ECO_ENGINE_BUILD``,
   default ``build/eco/rse_engine``)
@@ -360,21 +370,23 @@ build's copy of the frozen one, and the constraints and budgets are
 unchanged.
 ``make handoff`` stops with the list of missing files until the ECO is built.
 
-The ECO'd design was signed off in release candidate R5 (runs ES1 and ES2).
-Its figures differ from the frozen design's only here:
+The ECO'd design of release 1.1 was signed off in release candidate R6 (runs
+ES3 and ES4), and release 1.0's in R5 (ES1 and ES2). Their figures differ from
+the frozen design's only here:
 
-=================================== ===================== =====================
-Figure                              Frozen (S9, S10, FT6) ECO'd (ES1, ES2, FT7)
-=================================== ===================== =====================
-slice setup slack, SS               +59.7 ps              +61.5 ps
-slice hold slack, FF                +8.9 ps               +9.5 ps
-flat hold slack, FF                 +13.7 ps              +12.9 ps
-slice power (estimate)              79.36 mW              79.38 mW
-worst column cycles                 6,421                 6,447 (descending
-                                                          signed workload)
-slice cells                         19,706                19,721
-=================================== ===================== =====================
+=================================== ===================== ===================== =====================
+Figure                              Frozen (S11, S12,     Release 1.0 (ES1,     Release 1.1 (ES3,
+                                    FT8)                  ES2, FT7)             ES4, FT9)
+=================================== ===================== ===================== =====================
+slice setup slack, SS               +59.7 ps              +61.5 ps              +61.2 ps
+slice hold slack, FF                +8.9 ps               +9.5 ps               +9.5 ps
+flat hold slack, FF                 +13.7 ps              +12.9 ps              +13.1 ps
+slice power (estimate)              79.36 mW              79.38 mW              79.38 mW
+worst column cycles                 6,421                 6,447 (descending     6,447 (descending
+                                                          signed workload)      signed workload)
+slice cells                         19,706                19,721                19,722
+flops on no scan chain, per slice   0                     4                     0
+=================================== ===================== ===================== =====================
 
-The four registers that the ECO adds for ``ctl_flags`` and ``ctl_digits`` lie
-outside the scan chains. They load their ports in every cycle, so a test sets
-them from the top's sequencer registers, which are on a chain.
+In release 1.1 the scan ECO's new hops in all four slice copies have at least
+29.0 ps of hold slack at FF in the shift mode (FT9).

@@ -435,10 +435,12 @@ inverters. The spare gates placed beside each lane's extraction are ten XOR2,
 two XNOR2, four AND2, two NAND2, two NOR2 and two inverters, with a tie cell,
 so the gates fit in them. Synthesis of the frozen RTL dropped the edge
 registers of ``ctl_flags`` and ``ctl_digits``, which nothing read, so the ECO
-adds them as four new flip-flops with their input and hold buffers, outside
-the scan chains (review row E1). The routed digit paths keep 105 ps of setup
-slack at SS after the change in the flow's extraction (run R5), against the
-50 ps kept for them.
+adds them as four new flip-flops with their input and hold buffers (review
+row E1). In release 1.0 they lay outside the scan chains. Release 1.1 makes
+them scan flops of the same names on the slice's chain 0, in a second ECO on
+the routed slice, so every flop of both levels but the top's synchronizers is
+on a chain. The routed digit paths keep 105 ps of setup slack at SS after the
+change in the flow's extraction (run R5), against the 50 ps kept for them.
 
 The flags move a row to another bucket but change neither how many rows a
 lane gathers nor the work for each row, so every phase has the same steps.

@@ -131,3 +131,53 @@ specification lets the counters keep their contents through a reset, because
 every count sweep starts with a clear, so a test that expects either contents
 would test the RTL and not the specification. The default draw (M4) is 29 of
 30 and 18 of 20, as in S9.
+
+Flat timing after the scan ECO
+------------------------------
+
+Flat timing joins the engine with the four copies of the slice, each with
+sign-off's netlist and parasitics, in both modes at SS and FF, and checks the
+slice's port budgets in all four places. After the scan ECO it also reports
+the seven ``SI`` pins of the new hops in every copy and fails where the shift
+mode leaves one untimed (FW1 shows it failing on the frozen slice, which has
+none of those pins).
+
+=================================== ============ ============ ============
+Figure                              Before (FT8) 1.0 (FT7)    1.1 (FT9)
+=================================== ============ ============ ============
+setup slack, SS (functional)        +35.6 ps     +35.6 ps     +35.6 ps
+hold slack, FF                      +13.7 ps     +12.9 ps     +13.1 ps
+worst budget margin, four copies    +25.1 ps     +25.0 ps     +25.1 ps
+new hops, shift hold at FF          -            -            +29.0 ps
+new hops, shift hold at SS          -            -            +79.2 ps
+=================================== ============ ============ ============
+
+Release candidate R6
+--------------------
+
+R6 is one ``make -j 2 signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 81afbc6 with an empty build folder. It built both levels to GDS, the
+first ECO and the scan ECO on the routed slice (the scan ECO's DEF equal to
+SE0's), and passed the four whole sign-offs (S11, S12, ES3, ES4), flat timing
+before and after the ECOs (FT8, FT9) and the own checks (OC7, OC8), in 3 h 52
+min on a machine shared with trial SE2 and the release runs below. While the
+engine's sign-off ran, the clone was brought to commit 2b50218, which changes
+only the scan check's output (below), so the own checks ran with that
+check. The frozen design's figures equal R5's.
+
+The release runs were started one by one in R6's build as each one's inputs
+were ready, instead of by one ``make release`` after ``make signoff``:
+
+- RS9, the slice's first release run, failed its cut-chain fault. The planted
+  cut left 1,447 flops off the chains, the check named each of them, and the
+  tail of the log that ``make`` prints no longer held the chain fault that
+  the fault looks for. Commit 2b50218 names at most eight such flops with
+  their count and gives the chain faults last. RS13 passed with it.
+- RS10, the engine's first release run, was started before ``make signoff``
+  had run the own checks, which build both levels' placement reports, so the
+  clean copy of ``check_targets_slice_moved`` failed on a missing report, as
+  RS3 had on a missing sign-off folder. The reports were then built, and
+  RS16 ran again in the same build.
+- RS12, the ECO'd engine's first release run, was killed by the kernel for
+  memory with three engine runs side by side, and ran again as RS15.
+- RS11 and RS14 both passed the ECO'd slice, RS14 with commit 2b50218's check.

@@ -212,12 +212,34 @@ ES3         81afbc6 slice ECO    whole sign-off of R6's scan ECO'd slice,       
                                  ``--record``                                     +61.2 ps, hold +9.5 ps; mutants 29
                                                                                   of 30 and 18 of 20 with the slice
                                                                                   bench; frozen: 4 listed changes
-RS9         81afbc6 rse_slice    ``signoff run --release`` in R6's build          SIGNOFF FAIL on faults alone: the
-                                                                                  cut-chain fault's message was hidden
+ES4         81afbc6 engine ECO   whole sign-off of the engine with R6's scan      SIGNOFF PASS, 30 checks; setup
+                                 ECO'd slice, ``--record``                        +35.6 ps, hold +13.8 ps, drop 1.01%
+FT8         81afbc6 both         flat timing of R6 before the ECOs                pass, as FT6
+FT9         81afbc6 both         flat timing of R6 after both ECOs, with the      pass: setup +35.6 ps (SS), hold
+                                 scan ECO's new hops watched                      +13.1 ps (FF), budgets met (worst
+                                                                                  margin 25.1 ps); new hops' shift
+                                                                                  hold +29.0 ps (FF)
+OC7         2b50218 both         own checks of R6 before the ECOs, with the scan  all pass; slice 5,859 and engine
+                                 check at both levels                             10,880 flops on chains, 20 kept off
+OC8         2b50218 both         own checks of R6 after both ECOs (scan flush,    all pass; 5,863 flops on the ECO'd
+                                 scan check, four-state reset, slice port check)  slice's chains, chain 0 of 1,468
+RS9         81afbc6 rse_slice    ``signoff run --release`` in R6's build, before  SIGNOFF FAIL on faults alone: the
+                                 commit 2b50218                                   cut-chain fault's message was hidden
                                                                                   behind 1,447 off-chain flops in the
                                                                                   log's tail
+RS10        2b50218 rse_engine   ``signoff run --release`` in R6's build, started SIGNOFF FAIL on faults alone: the
+                                 before the own checks had built the placement    clean copy of
+                                 reports                                          ``check_targets_slice_moved`` found
+                                                                                  no placement report
 RS11        81afbc6 slice ECO    ``signoff run --release`` in R6's build          SIGNOFF PASS, 31 checks; the release
                                                                                   1.0 fault fails the scan check
+RS12        81afbc6 engine ECO   ``signoff run --release`` in R6's build          killed by the kernel for memory after
+                                                                                  34 minutes, with three engine runs
+                                                                                  side by side
+RS13        2b50218 rse_slice    ``signoff run --release`` in R6's build          SIGNOFF PASS, 30 checks; 3 faults
+                                                                                  fail their checks; record within 2%
+RS14        2b50218 slice ECO    ``signoff run --release`` in R6's build          SIGNOFF PASS, 31 checks; 1 fault
+                                                                                  fails its check; record within 2%
 CI8         81afbc6 both         ``.ci/run`` on a clean clone, empty HOME         pass in 20 min 39 s (machine shared
                                                                                   with R6)
 =========== ======= ============ ================================================ =====================================
@@ -239,3 +261,6 @@ Records
   bench, and release candidate R5 with flat timing before and after.
 - Release 1.0: the build, the four release runs, the hand-off's
   constraints, and what stays open.
+- Scan ECO and release 1.1: the scan check and its failing run on release
+  1.0, the stage, the ECO'd slice's sign-off, the second slice draw, flat
+  timing after both ECOs, release candidate R6 and its release runs.

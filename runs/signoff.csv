@@ -25,7 +25,7 @@ rse_engine_eco,exceptions,14
 rse_engine_eco,hold_slack_ns,0.013771
 rse_engine_eco,max_delays_ns,1
 rse_engine_eco,period_ns,1
-rse_engine_eco,power_mw,363.832
+rse_engine_eco,power_mw,363.833
 rse_engine_eco,setup_slack_ns,0.035632
 rse_engine_eco,synth_cells,40188
 rse_engine_eco,timed_endpoints,48472
@@ -47,15 +47,15 @@ rse_slice,wire_length_um,178517
 rse_slice_eco,bench_column_cycles,6421
 rse_slice_eco,bench_descending_identifier_column_cycles,3185
 rse_slice_eco,bench_identifier_column_cycles,5935
-rse_slice_eco,cell_area_um2,3489.07
+rse_slice_eco,cell_area_um2,3489.43
 rse_slice_eco,core_area_um2,15218.6
 rse_slice_eco,die_area_um2,15786.4
 rse_slice_eco,excepted_endpoints,0
 rse_slice_eco,exceptions,2
-rse_slice_eco,hold_slack_ns,0.009451
+rse_slice_eco,hold_slack_ns,0.00951
 rse_slice_eco,period_ns,1
-rse_slice_eco,power_mw,79.3824
-rse_slice_eco,setup_slack_ns,0.061456
+rse_slice_eco,power_mw,79.3827
+rse_slice_eco,setup_slack_ns,0.061197
 rse_slice_eco,synth_cells,12602
-rse_slice_eco,timed_endpoints,25248
-rse_slice_eco,wire_length_um,180111
+rse_slice_eco,timed_endpoints,25256
+rse_slice_eco,wire_length_um,180132

@@ -139,7 +139,8 @@ the same at every corner (at SS and FF, the frozen engine's ``clk`` budgets
 count from two different registers). Each written file was read in a fresh
 session, and gave the same slack, to 0.001 ps, on every path from an input
 and to an output as the project's constraints gave in the same layout at
-the same corner; ``make handoff`` hands over no file that differs (run HO2).
+the same corner; ``make handoff`` hands over no file that differs (runs HO2
+and HO3).
 In a trial, naming another register moved those slacks by up to 3.8 ps,
 and the comparison failed (run HS1).
 

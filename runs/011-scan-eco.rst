@@ -181,3 +181,17 @@ were ready, instead of by one ``make release`` after ``make signoff``:
 - RS12, the ECO'd engine's first release run, was killed by the kernel for
   memory with three engine runs side by side, and ran again as RS15.
 - RS11 and RS14 both passed the ECO'd slice, RS14 with commit 2b50218's check.
+
+Not checked
+-----------
+
+- The watched-pin report of flat timing was seen to fail on a missing pin
+  (FW1). Its other failure, a watched pin that the shift mode leaves untimed,
+  was not seen: a trial that watched a scan flop's ``D`` pin found it timed in
+  the shift mode too, so no pin at hand is untimed there.
+- The release runs were started one by one as their inputs were ready, not
+  by one ``make release``, and three of them ran twice (above).
+- The scan ECO was tried on one layout only. A flop whose nearest free sites
+  lie farther than the legalizer's search, or a chain whose ``scan_out``
+  driver must change, went unexercised: all four registers found room within
+  1.4 um and joined one chain.

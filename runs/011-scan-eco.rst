@@ -182,6 +182,32 @@ were ready, instead of by one ``make release`` after ``make signoff``:
   memory with three engine runs side by side, and ran again as RS15.
 - RS11 and RS14 both passed the ECO'd slice, RS14 with commit 2b50218's check.
 
+====== ================== ============================================ =====================================
+Run    Configuration      Verdict                                      Faults
+====== ================== ============================================ =====================================
+RS13   ``rse_slice``      SIGNOFF PASS: 30 checks passed; frozen,      3 of 3 fail their check
+                          antenna, rebuilt and levels not applicable
+RS16   ``rse_engine``     SIGNOFF PASS: 31 checks passed; frozen,      6 of 6 fail their check
+                          antenna and rebuilt not applicable
+RS14   ``rse_slice_eco``  SIGNOFF PASS: 31 checks passed; antenna,     1 of 1 fails its check (release 1.0's
+                          rebuilt and levels not applicable            slice in the scan check)
+RS15   ``rse_engine_eco`` SIGNOFF PASS: 32 checks passed; antenna and  1 of 1 fails its check
+                          rebuilt not applicable
+====== ================== ============================================ =====================================
+
+The check lines of each are in ``runs/release_1_1_rse_slice.txt``,
+``runs/release_1_1_rse_engine.txt``, ``runs/release_1_1_rse_slice_eco.txt``
+and ``runs/release_1_1_rse_engine_eco.txt``, and those of the ECO'd design's
+whole sign-offs in ``runs/signoff_1_1_rse_slice_eco.txt`` and
+``runs/signoff_1_1_rse_engine_eco.txt``, all written by
+``scripts/report_excerpt.py``. In each release run the record check found the
+main figures within 2% of ``runs/signoff.csv`` as R6 renewed it. At the
+release bars the mutant draws are 90% and 85% (control) for both slice
+configurations, whose own bench does not count there, and 96.7% and 90% for
+both engine configurations. ``make handoff`` in R6's build wrote the 70 files
+of both designs with manifests, and all 24 written constraints files timed
+alike (HO3).
+
 Not checked
 -----------
 

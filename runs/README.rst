@@ -240,6 +240,10 @@ RS13        2b50218 rse_slice    ``signoff run --release`` in R6's build        
                                                                                   fail their checks; record within 2%
 RS14        2b50218 slice ECO    ``signoff run --release`` in R6's build          SIGNOFF PASS, 31 checks; 1 fault
                                                                                   fails its check; record within 2%
+RS15        2b50218 engine ECO   ``signoff run --release`` in R6's build          SIGNOFF PASS, 32 checks; 1 fault
+                                                                                  fails its check; record within 2%
+RS16        2b50218 rse_engine   ``signoff run --release`` in R6's build, after   SIGNOFF PASS, 31 checks; 6 faults
+                                 the placement reports were built                 fail their checks; record within 2%
 HO3         2b50218 both         ``make -j 4 handoff`` in R6's build              70 files with manifests in 111 s; all
                                                                                   24 constraints files time alike
 CI8         81afbc6 both         ``.ci/run`` on a clean clone, empty HOME         pass in 20 min 39 s (machine shared

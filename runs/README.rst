@@ -248,6 +248,7 @@ HO3         2b50218 both         ``make -j 4 handoff`` in R6's build            
                                                                                   24 constraints files time alike
 CI8         81afbc6 both         ``.ci/run`` on a clean clone, empty HOME         pass in 20 min 39 s (machine shared
                                                                                   with R6)
+CI9         5066f3b both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 27 s
 =========== ======= ============ ================================================ =====================================
 
 Records

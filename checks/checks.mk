@@ -93,9 +93,19 @@ check_targets: $(SLICE_BUILD)/report/summary.rpt $(ENGINE_BUILD)/report/summary.
 
 # Cells added by hold repair, the clock trees and the later repairs, by cause, at each level
 # Each earlier stage is listed in a session of its own, because a session holds one database.
-HOLD_DIR := $(CHECKS_BUILD)/hold_breakdown
-HOLD_SLICE_LISTS := $(foreach stage,stitch repair cts grt route,$(HOLD_DIR)/rse_slice/names_$(stage).txt)
-HOLD_ENGINE_LISTS := $(foreach stage,stitch repair cts grt route eco,$(HOLD_DIR)/rse_engine/names_$(stage).txt)
+# HOLD_AT=grt judges a trial at global route: the grt database on its global-route parasitics
+# takes the final layout's place, in a folder of its own.
+HOLD_AT ?= final
+HOLD_DIR := $(CHECKS_BUILD)/hold_breakdown$(if $(filter grt,$(HOLD_AT)),_grt)
+HOLD_SLICE_STAGES_final := stitch repair cts grt route
+HOLD_SLICE_STAGES_grt := stitch repair cts
+HOLD_ENGINE_STAGES_final := stitch repair cts grt route eco
+HOLD_ENGINE_STAGES_grt := stitch repair cts
+ifeq ($(HOLD_SLICE_STAGES_$(HOLD_AT)),)
+$(error HOLD_AT is final or grt, not $(HOLD_AT))
+endif
+HOLD_SLICE_LISTS := $(foreach stage,$(HOLD_SLICE_STAGES_$(HOLD_AT)),$(HOLD_DIR)/rse_slice/names_$(stage).txt)
+HOLD_ENGINE_LISTS := $(foreach stage,$(HOLD_ENGINE_STAGES_$(HOLD_AT)),$(HOLD_DIR)/rse_engine/names_$(stage).txt)
 
 .PHONY: hold_breakdown hold_breakdown_slice hold_breakdown_engine
 
@@ -108,11 +118,12 @@ $(HOLD_SLICE_LISTS) $(HOLD_ENGINE_LISTS): export HOLD_STAGE = $(patsubst names_%
 $(HOLD_SLICE_LISTS) $(HOLD_ENGINE_LISTS): FORCE
 	$(call run_layout,scripts/hold_breakdown.tcl,$(@:.txt=.log))
 
+hold_breakdown_slice hold_breakdown_engine: export HOLD_LAST = $(HOLD_AT)
 hold_breakdown_slice: export HOLD_LEVEL = slice
-hold_breakdown_slice: export HOLD_STAGES = stitch repair cts grt route
+hold_breakdown_slice: export HOLD_STAGES = $(HOLD_SLICE_STAGES_$(HOLD_AT))
 hold_breakdown_slice: export HOLD_REPORT_DIR = $(HOLD_DIR)/rse_slice
 hold_breakdown_engine: export HOLD_LEVEL = engine
-hold_breakdown_engine: export HOLD_STAGES = stitch repair cts grt route eco
+hold_breakdown_engine: export HOLD_STAGES = $(HOLD_ENGINE_STAGES_$(HOLD_AT))
 hold_breakdown_engine: export HOLD_REPORT_DIR = $(HOLD_DIR)/rse_engine
 hold_breakdown_slice hold_breakdown_engine: export HOLD_PLACED_STAGE = repair
 

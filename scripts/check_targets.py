@@ -18,6 +18,10 @@ IR_DROP_MAX_PCT = 3.0
 CLOCK_SPREAD_MAX_PS = 50.0
 CELL_TARGET = 112000
 CELL_TOLERANCE = 0.10
+# Release 1.2 (hold repair recovery): the routed engine with its four slices, and the cells that
+# the clock trees and later repairs add after placement repair, at most half of release 1.1's 22,563
+ROUTED_CELLS_MAX = 120000
+ADDED_CELLS_MAX = 22563 // 2
 
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
@@ -332,13 +336,24 @@ def main():
             raise Unreadable(f"the engine's placed count {total} is not its own "
                              f"{engine_placed['cells']} and four slices of {slice_placed['cells']}")
         routed = state["cells_engine"] + 4 * state["cells_slice"]
+        state["placed_total"] = total
         low = CELL_TARGET * (1 - CELL_TOLERANCE)
         high = CELL_TARGET * (1 + CELL_TOLERANCE)
         checks.result("placed_cells", low <= total <= high,
                       f"placed {engine_placed['cells']} + 4 x {slice_placed['cells']} = {total} "
                       f"({100.0 * (total - CELL_TARGET) / CELL_TARGET:+.1f}% against {CELL_TARGET}, "
-                      f"allowed {low:.0f} to {high:.0f}); routed, not judged: {state['cells_engine']} + 4 x "
-                      f"{state['cells_slice']} = {routed} ({100.0 * (routed - CELL_TARGET) / CELL_TARGET:+.1f}%)")
+                      f"allowed {low:.0f} to {high:.0f})")
+
+    # Routed cells of the whole engine, and those added after placement repair
+    def routed_cells():
+        if "placed_total" not in state:
+            raise Unreadable("the placed count was not read")
+        routed = state["cells_engine"] + 4 * state["cells_slice"]
+        added = routed - state["placed_total"]
+        checks.result("routed_cells", routed <= ROUTED_CELLS_MAX and added <= ADDED_CELLS_MAX,
+                      f"routed {state['cells_engine']} + 4 x {state['cells_slice']} = {routed} "
+                      f"(at most {ROUTED_CELLS_MAX}), {added:+d} after placement repair "
+                      f"(at most {ADDED_CELLS_MAX})")
 
     checks.run("slice_utilization", utilization)
     checks.run("engine_outline", outline)
@@ -348,6 +363,7 @@ def main():
     checks.run("ir_drop", ir_drop)
     checks.run("clock_insertion", clock)
     checks.run("placed_cells", cell_count)
+    checks.run("routed_cells", routed_cells)
 
     if checks.failed:
         print(f"check_targets: {checks.failed} targets missed or not judged")

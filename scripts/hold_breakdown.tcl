@@ -55,15 +55,22 @@ foreach stage $stages {
     if {$listed == 0} { error "hold_breakdown: instance list of stage $stage is empty" }
 }
 
-# Final layout at FF
+# Final layout at FF, or the global-route database on its estimate (HOLD_LAST=grt)
 # Hold is timed as the repair saw it, with scan_en free, so that the shift paths are timed too.
+set last final
+if {[info exists env(HOLD_LAST)] && $env(HOLD_LAST) ne ""} { set last $env(HOLD_LAST) }
+if {$last ni {final grt}} { error "hold_breakdown: HOLD_LAST is final or grt, not $last" }
 set lib_corners FF
 set ::clock_tree_built 1
 source flow/$level/libraries.tcl
-read_stage_db $build/final/final.odb
-set spef_file $build/final/rse_$level.spef
-if {![file readable $spef_file]} { error "hold_breakdown: cannot read $spef_file" }
-read_spef $spef_file
+read_stage_db $build/$last/$last.odb
+if {$last eq "final"} {
+    set spef_file $build/final/rse_$level.spef
+    if {![file readable $spef_file]} { error "hold_breakdown: cannot read $spef_file" }
+    read_spef $spef_file
+} else {
+    estimate_parasitics -global_routing
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -237,7 +244,7 @@ proc cause {mechanism location} {
 }
 
 # Added cells
-set after_placed [lrange [concat $stages final] [expr {[lsearch $stages $placed_stage] + 1}] end]
+set after_placed [lrange [concat $stages $last] [expr {[lsearch $stages $placed_stage] + 1}] end]
 foreach table {by_cause by_class by_location by_slice endpoints} { set $table [dict create] }
 set cells_file [open $report_dir/cells.rpt.part w]
 puts $cells_file [join {stage master cause location slack_ps cell} \t]
@@ -252,7 +259,7 @@ foreach inst [$block getInsts] {
     if {![counted $master_name [$master isBlock]]} continue
     incr final_count
     if {![added $inst]} continue
-    set stage final
+    set stage $last
     if {[dict exists $origin [$inst getName]]} { set stage [dict get $origin [$inst getName]] }
     set kind [mechanism $inst]
     if {$kind eq ""} {
@@ -317,7 +324,7 @@ dict for {name master_name} $placed {
 
 # Tables
 set stage_columns {}
-foreach stage [concat [lrange $stages 1 end] final] {
+foreach stage [concat [lrange $stages 1 end] $last] {
     if {[llength [dict filter $by_cause script {key number} { expr {[lindex $key 1] eq $stage} }]] > 0} {
         lappend stage_columns $stage
     }
@@ -342,13 +349,13 @@ if {$final_count - $placed_count != $added_after - $removed_count} {
 }
 
 set summary [open $report_dir/summary.rpt.part w]
-puts $summary "rse_$level: $placed_count cells after placement repair, $final_count in the final layout (taps, fill and macros aside)"
+puts $summary "rse_$level: $placed_count cells after placement repair, $final_count in the $last layout (taps, fill and macros aside)"
 puts $summary [format "added after placement repair %d, removed %d, net %+d (%.1f%% of the placed count)" \
     $added_after $removed_count [expr {$final_count - $placed_count}] \
     [expr {100.0 * ($final_count - $placed_count) / $placed_count}]]
 puts $summary ""
 
-puts $summary "Added cells by cause and stage (cells alive in the final layout)"
+puts $summary "Added cells by cause and stage (cells alive in the $last layout)"
 set header [format "%-18s" cause]
 foreach stage $stage_columns { append header [format " %8s" $stage] }
 append header [format " %9s %7s %7s" "after $placed_stage" "share" "placed"]

@@ -9,6 +9,9 @@ set engine_netlist $env(FLAT_ENGINE_NETLIST)
 set engine_spef $env(FLAT_ENGINE_SPEF)
 set budget_file $env(FLAT_BUDGETS)
 set modes {func shift}
+# A planted copy of the constraints may stand in (FLAT_CONSTRAINTS_DIR), to see a check fail.
+set constraints_dir constraints
+if {[info exists env(FLAT_CONSTRAINTS_DIR)] && $env(FLAT_CONSTRAINTS_DIR) ne ""} { set constraints_dir $env(FLAT_CONSTRAINTS_DIR) }
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 file mkdir $report_dir
 
@@ -193,7 +196,7 @@ foreach mode $modes {
     # Constraints
     set ::clock_tree_built 1
     set ::setup_uncertainty {}
-    read_sdc constraints/rse_engine.$mode.sdc
+    read_sdc $constraints_dir/rse_engine.$mode.sdc
     set_propagated_clock [all_clocks]
 
     # Slack
@@ -206,6 +209,19 @@ foreach mode $modes {
     if {$hold_wns < 0} { lappend failures "$mode $corner: hold WNS $hold_wns ps" }
     report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/setup_$mode.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$mode.rpt
+
+    # Hold slack of every endpoint under 100 ps, one line a pin (FLAT_HOLD_LIST=1), which sets
+    # the flow's hold margin beside the same list of the slice alone (scripts/endpoint_slacks.tcl)
+    if {[info exists env(FLAT_HOLD_LIST)] && $env(FLAT_HOLD_LIST)} {
+        set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 100]
+        if {[llength $paths] == 0} { lappend failures "$mode $corner: no endpoint for the hold list" }
+        set list_channel [open $report_dir/hold_slacks_$mode.tsv w]
+        foreach path $paths {
+            puts $list_channel [format "%s\t%.2f" [get_property [$path pin] full_name] [sta::time_sta_ui [$path slack]]]
+        }
+        close $list_channel
+    }
 
     # Watched pins
     # A scan input may have no path in the functional mode, where sign-off holds scan_en low, so
@@ -231,6 +247,33 @@ foreach mode $modes {
                 if {$slack ne "untimed" && $slack < 0} { lappend failures "$mode $corner: $slice/$name $side slack $slack ps" }
             }
         }
+    }
+
+    # Enable tree in shift mode
+    # Sign-off holds scan_en constant in both modes, so it never times the scan_en tree. Here the
+    # case analysis is lifted in shift mode, and every path from the scan_en port to a register or
+    # clock gate on clk (the SE pins in the top and all four slices) is timed at the 10 ns shift
+    # clock with the port's shift budget. Paths into the pclk registers (the APB side's chain) are
+    # not timed here: scan_en is a clk-side port, so they are crossings, which the constraints
+    # bound at 1 ns from the launching register, and a port has none. The case analysis then stands
+    # again for the budgets below.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set enable_report [open $report_dir/enable.rpt w]
+        foreach side {max min} name {setup hold} {
+            set path [lindex [find_timing_paths -from [get_ports scan_en] -to [get_clocks clk] -path_delay $side] 0]
+            if {$path eq ""} {
+                lappend failures "shift $corner: no path from scan_en is timed"
+                puts $enable_report "$name untimed"
+                continue
+            }
+            set slack [sta::time_sta_ui [$path slack]]
+            puts $enable_report [format "%s %.1f ps at %s" $name $slack [get_full_name [$path pin]]]
+            if {$slack < 0} { lappend failures [format "shift %s: scan_en tree %s slack %.1f ps" $corner $name $slack] }
+        }
+        close $enable_report
+        report_checks -from [get_ports scan_en] -to [get_clocks clk] -path_delay max -digits 1 > $report_dir/enable_setup.rpt
+        set_case_analysis 1 [get_ports scan_en]
     }
 
     # Port budgets at each slice copy

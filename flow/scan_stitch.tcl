@@ -232,15 +232,21 @@ while {[llength $pending] > 0} {
     }
 }
 puts "stitch: scan_en has [llength $sinks] sinks, $removed buffers of placement removed"
-set enable_fanout 24
+# The tree is sized for the 100 MHz shift and the slew limit, and no repair rebuilds it: a leaf
+# buffer (BUFx4) drives up to 24 scan flops or clock gates near each other, and every buffer above
+# (BUFx12f) drives at most eight buffers of the level below, so that no net of the tree spans much
+# more than an eighth of the die. With 24 at every level, the engine's second level spanned half
+# the die and broke the 320 ps slew limit by up to 213 ps (trial H2).
 set level 0
 while {1} {
+    set enable_fanout [expr {$level == 0 ? 24 : 8}]
+    set enable_buffer [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
     set groups [split_sinks $sinks $enable_fanout]
     set root [expr {[llength $groups] == 1}]
     set next_sinks {}
     set index 0
     foreach group $groups {
-        set buffer [new_cell BUFx4_ASAP7_75t_R scan_en_buffer_${level}_$index]
+        set buffer [new_cell $enable_buffer scan_en_buffer_${level}_$index]
         set net [odb::dbNet_create $block scan_en_${level}_$index]
         set x_sum 0
         set y_sum 0

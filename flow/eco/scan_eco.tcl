@@ -254,10 +254,11 @@ place_changed_cells
 route_touched
 
 # Hold repair of the new hops on global routes
-# scan_en is free in the functional constraints, so a hop's hold is timed at the functional clock
-# with the margin that the flow's own repair keeps. A short hop gets a hold buffer in front of its
-# SI pin, and a second one in the next round where one is not enough.
-set hold_margin 15
+# The kit's scan flop checks SI against its clock whatever SE holds, so under the functional
+# constraints a hop's hold is timed at the functional clock, with the margin that the flow's own
+# repair keeps ($hold_margin, set with the slice's libraries).
+# A short hop gets a hold buffer in front of its SI pin, and a second one in the next round where
+# one is not enough.
 set setup_margin 50
 estimate_parasitics -global_routing
 read_sdc $sdc_file

@@ -465,8 +465,8 @@ route_touched
 # The new registers take their ports straight through a buffer, so hold at the fast corner is
 # short by a few ps and gets a hold buffer. A flipped digit bit whose spare lies far from its
 # register misses the digit path's 50 ps margin (the specification's), mostly because a small
-# mux cell drives the detour; a buffer beside the mux takes that load.
-set hold_margin 10
+# mux cell drives the detour; a buffer beside the mux takes that load. Hold is held to the flow's
+# hold margin ($hold_margin, set with the slice's libraries).
 set setup_margin 50
 estimate_parasitics -global_routing
 read_sdc $sdc_file

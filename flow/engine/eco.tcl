@@ -12,14 +12,15 @@ set ::clock_tree_built 1
 source flow/engine/libraries.tcl
 open_stage route
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set report_dir $build/eco
 file mkdir $report_dir
 
-# Three rounds, delay cells barred as in the stages before
+# Three rounds, delay cells barred as in the stages before. The functional case analysis stands,
+# as at the clock tree and global route, so setup repair leaves the scan_en tree alone, and hold
+# repair still sees the shift paths, whose SI checks the kit's scan flop makes whatever SE holds.
 delay_cells 0
-hook_repair_routed $platform/rcx_patterns.rules 3 10 85
+hook_repair_routed $platform/rcx_patterns.rules 3 $hold_margin 85
 delay_cells 1
 
 # The router's markers, and opens or dead ends of the wiring, whichever round routed last

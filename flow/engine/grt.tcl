@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 source flow/engine/libraries.tcl
 open_stage cts {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set report_dir $build/grt
 file mkdir $report_dir
@@ -17,12 +16,13 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 # Repair on global routes
 # Timing alone: repair_design here buffered some 30,000 nets whose global routes cross the
 # slices on M7, and the incremental route then overflowed around the hub.
+# With the functional case analysis, as at the clock tree
 estimate_parasitics -global_routing
 global_route -start_incremental
 delay_cells 0
 repair_timing -setup -max_utilization 85
 delay_cells 1
-repair_timing -hold -hold_margin 15 -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement

@@ -6,13 +6,16 @@ open_stage repair
 source flow/clock_tree.tcl
 
 # Repair at both corners
-# scan_en is left free here, so the shift paths between neighbouring flops get hold repair as well.
-# The SRAM inputs carry a 50 ps hold check of their own, which the repair meets like any other.
-unset_case_analysis [get_ports scan_en]
+# Every repair keeps the functional case analysis (scan_en low), as sign-off's functional mode
+# does, so setup repair never sees the scan_en tree's paths at the 1 ns clock and leaves the tree
+# as the stitch stage built it. The kit's scan flop checks SI against its clock whatever SE
+# holds, so hold repair still pads the shift paths between neighbouring flops (Q or QN to SI), as
+# sign-off's shift mode times them. The SRAM inputs carry a 50 ps hold check of their own, which
+# the repair meets like any other. The hold margin comes with the libraries (hold_margin).
 estimate_parasitics -placement
 set max_utilization 70
 repair_design -max_utilization $max_utilization
-repair_timing -setup -hold -hold_margin 15 -max_utilization $max_utilization
+repair_timing -setup -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement
 

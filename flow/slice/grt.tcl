@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 source flow/slice/libraries.tcl
 open_stage cts {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set report_dir $build/grt
 file mkdir $report_dir
@@ -14,10 +13,11 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 
 # Repair on global routes
+# With the functional case analysis, as at the clock tree
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization 70
-repair_timing -setup -hold -hold_margin 15 -max_utilization 70
+repair_timing -setup -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement

@@ -62,3 +62,8 @@ proc save_stage {stage} {
     write_db $build/$stage/$stage.odb
     write_def $build/$stage/$stage.def
 }
+
+# Hold margin of the repairs after the tree, on top of the constraints' hold uncertainty
+# (Specification, Floorplan and clocking: hold margin)
+set hold_margin 8
+

@@ -75,6 +75,8 @@ reset_xcheck_netlist:
 		--name "$(CHECK_ENGINE) with $(CHECK_SLICE)"
 
 # Targets of the specification on the final layouts
+# CHECK_TARGETS_ONLY names the targets to judge (all by default), as a fault of one target does.
+CHECK_TARGETS_ONLY ?=
 TARGETS_DIR := $(CHECKS_BUILD)/check_targets
 TARGET_LEFS := $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(CHECK_KIT)/lef/fakeram7_256x32.lef $(CHECK_KIT)/lef/fakeregfile_64x64.lef $(CHECK_KIT)/lef/fakeram7_256x256.lef
@@ -89,7 +91,7 @@ check_targets: $(SLICE_BUILD)/report/summary.rpt $(ENGINE_BUILD)/report/summary.
 	$(call run_layout_report,scripts/check_targets_clock.tcl,$(TARGETS_DIR)/clock.log)
 	$(PYTHON) scripts/check_targets.py --slice-build $(SLICE_BUILD) --engine-build $(ENGINE_BUILD) \
 		--slice-signoff $(SLICE_SIGNOFF) --engine-signoff $(ENGINE_SIGNOFF) --clock-report $(TARGETS_DIR)/clock.rpt \
-		$(addprefix --lef ,$(TARGET_LEFS))
+		$(addprefix --lef ,$(TARGET_LEFS)) $(addprefix --only ,$(CHECK_TARGETS_ONLY))
 
 # Cells added by hold repair, the clock trees and the later repairs, by cause, at each level
 # Each earlier stage is listed in a session of its own, because a session holds one database.

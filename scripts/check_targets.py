@@ -22,6 +22,8 @@ CELL_TOLERANCE = 0.10
 # the clock trees and later repairs add after placement repair, at most half of release 1.1's 22,563
 ROUTED_CELLS_MAX = 120000
 ADDED_CELLS_MAX = 22563 // 2
+# SRAM clock pins against the flops' mean arrival, at both corners, from each clock tree stage
+SRAM_CLOCK_OFFSET_MAX_PS = 15.0
 
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
@@ -145,8 +147,10 @@ def clock_tree_paths(lib_path):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, only=()):
         self.failed = 0
+        self.only = list(only)
+        self.ran = []
 
     def result(self, name, passed, text):
         print(f"check_targets: {'PASS' if passed else 'FAIL'} {name}: {text}")
@@ -154,6 +158,9 @@ class Checks:
             self.failed += 1
 
     def run(self, name, function, *arguments):
+        if self.only and name not in self.only:
+            return
+        self.ran.append(name)
         try:
             function(*arguments)
         except (Unreadable, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
@@ -168,12 +175,14 @@ def main():
     parser.add_argument("--engine-signoff", required=True)
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--only", action="append", default=[],
+                        help="judge only this target (repeatable), as a fault of one target does")
     arguments = parser.parse_args()
 
     slice_build = Path(arguments.slice_build)
     engine_build = Path(arguments.engine_build)
     slice_lef = slice_build / "abstract" / "rse_slice.lef"
-    checks = Checks()
+    checks = Checks(arguments.only)
     state = {}
 
     def sizes():
@@ -355,6 +364,22 @@ def main():
                       f"(at most {ROUTED_CELLS_MAX}), {added:+d} after placement repair "
                       f"(at most {ADDED_CELLS_MAX})")
 
+    # SRAM clock latency, from the clock tree stage's report of each level (placement estimate)
+    def sram_clock():
+        texts = []
+        worst = 0.0
+        for name, build in (("slice", slice_build), ("engine", engine_build)):
+            lines = (build / "cts" / "sram_clock.rpt").read_text().splitlines()
+            rows = [line.split() for line in lines[1:] if line.strip()]
+            if not rows or any(len(row) != 6 for row in rows):
+                raise Unreadable(f"the {name}'s cts/sram_clock.rpt has no rows or a malformed one")
+            for corner, clock, mean, low, high, count in rows:
+                worst = max(worst, abs(float(low)), abs(float(high)))
+                texts.append(f"{name} {corner} {float(low):+.1f} to {float(high):+.1f} ps ({count})")
+        checks.result("sram_clock", worst <= SRAM_CLOCK_OFFSET_MAX_PS,
+                      f"SRAM clock pins from the flops' mean: {', '.join(texts)} "
+                      f"(at most {SRAM_CLOCK_OFFSET_MAX_PS:.0f} ps either way)")
+
     checks.run("slice_utilization", utilization)
     checks.run("engine_outline", outline)
     checks.run("slice_channels", channels)
@@ -364,7 +389,12 @@ def main():
     checks.run("clock_insertion", clock)
     checks.run("placed_cells", cell_count)
     checks.run("routed_cells", routed_cells)
+    checks.run("sram_clock", sram_clock)
 
+    unknown = [name for name in checks.only if name not in checks.ran]
+    if unknown:
+        print(f"check_targets: no target named {' '.join(unknown)}")
+        sys.exit(1)
     if checks.failed:
         print(f"check_targets: {checks.failed} targets missed or not judged")
         sys.exit(1)

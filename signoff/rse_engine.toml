@@ -135,9 +135,10 @@ release = true
 [[fault]]
 name = "check_targets_slice_moved"
 build = "make -f tests/faults/faults.mk engine_slice_moved"
-command = "make -o build/rse_slice/report/summary.rpt -o build/rse_engine/report/summary.rpt check_targets"
+command = "make -o build/rse_slice/report/summary.rpt -o build/rse_engine/report/summary.rpt check_targets CHECK_TARGETS_ONLY=slice_channels"
 says = "check_targets: FAIL slice_channels"
-# The target script also reads both levels' drop figures from the reports of make signoff's runs.
+# The fault judges the one target it moves (slice_channels), so that a miss of another target does not
+# decide its clean copy; make check_targets still times the clock tree on the engine's database first.
 needs = ["build/rse_slice/final/final.def", "build/rse_slice/final/rse_slice.v", "build/rse_engine/final/rse_engine.v",
     "build/rse_engine/final/final.odb", "build/rse_engine/final/rse_engine.spef",
     "build/signoff/rse_slice/report.json", "build/signoff/rse_engine/report.json"]

@@ -49,9 +49,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the scan_en buffer tree are built in layout, after synthesis"
 
-# The start is release 1.0's ECO'd slice, which holds the first ECO's cells as well as every frozen
-# one. Its outline and pins equal the frozen slice's by release 1.0's own table, and the abstract
-# is compared with the frozen one byte for byte before the engine's GDS is merged.
+# The start is the first ECO's routed slice of the same build, which holds the first ECO's cells as
+# well as every cell of the slice it was applied to. Its outline and pins equal that slice's by the
+# first ECO's own table (release 1.0), and the abstract is compared with the slice's byte for byte
+# before the engine's GDS is merged.
 [frozen]
 start = "$frozen_start"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]

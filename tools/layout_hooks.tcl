@@ -10,8 +10,8 @@ proc hook_no_crosstalk_buffering {} {
 
 # Repair on the routed database: extract, repair limits, setup and hold, route the changed nets
 # again, and keep a round only where it gained. Extraction reads the kit's rules file.
-proc hook_repair_routed {rules_file rounds hold_margin max_utilization} {
-    repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+proc hook_repair_routed {rules_file rounds hold_margin max_utilization {setup_margin 0}} {
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -setup_margin $setup_margin \
         -extract_args [list -ext_model_file $rules_file] \
         -design_args [list -max_utilization $max_utilization] \
         -hold_args [list -max_utilization $max_utilization] \

@@ -6,10 +6,13 @@ the whole path and takes whatever the slice leaves. Flat timing then found the t
 slice ports longer than the slice's port budgets allow (run FT1). In this copy of the slow view:
 
 - every clock-to-output arc delays by the slice's mean clock latency plus the period, less the
-  setup uncertainty and the ports' output budget, so that the top's side of each output keeps
+  setup uncertainty and the port's output budget, so that the top's side of each output keeps
   within its budget;
-- every setup check of an input asks for the period, less the uncertainty, the input budget and
-  the mean clock latency, so that each input comes within its budget of the slice's registers.
+- every setup check of an input asks for the period, less the uncertainty, the port's input budget
+  and the mean clock latency, so that each input comes within its budget of the slice's registers.
+
+A port's budget is the tightest [[timing.port]] entry that names it, as sign-off and flat timing take
+it (the '*' entries alone with --star-only, as up to release 1.1).
 
 - both clock-tree paths of the clock pin take the mean latency, so that the engine's clock tree,
   which is built on this view, balances the slice's registers on average against its own. On its
@@ -26,6 +29,7 @@ generated file and is never committed.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -34,26 +38,31 @@ from pathlib import Path
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
-def port_budgets(files, mode):
-    """The input and output budget (ns) that the '*' entries give every port in a mode.
-
-    Only the '*' entries bind the repairs. The interfaces' own budgets are the measured outside
-    delays of a top repaired to the '*' bound, plus a margin, and held to them the repairs at
-    global route (on estimated wires) stalled short of closure (run T3); flat timing checks them.
-    """
-    budgets = {}
+def port_entries(files, mode):
+    """The [[timing.port]] entries of a mode: (name pattern, {side: budget in ns})."""
+    entries = []
     for name in files:
         for entry in tomllib.loads(Path(name).read_text()).get("timing", {}).get("port", []):
-            if entry.get("name") != "*" or mode not in entry.get("modes", [mode]):
+            if mode not in entry.get("modes", [mode]):
                 continue
-            for side in ("input", "output"):
-                if f"{side}_ns" in entry:
-                    value = float(entry[f"{side}_ns"][1])
-                    budgets[side] = min(value, budgets.get(side, value))
+            sides = {side: float(entry[f"{side}_ns"][1]) for side in ("input", "output") if f"{side}_ns" in entry}
+            entries.append((entry.get("name", "*"), sides))
     for side in ("input", "output"):
-        if side not in budgets:
+        if not any(pattern == "*" and side in sides for pattern, sides in entries):
             sys.exit(f"budget_view: no '*' entry gives an {side} budget in mode {mode}")
-    return budgets
+    return entries
+
+
+def port_budget(entries, port, side, star_only):
+    """The tightest budget (ns) of the entries that name a port, as sign-off and flat timing take it.
+
+    With star_only, the '*' entries alone bind, as in releases up to 1.1: the interfaces' budgets
+    are the measured outside delays of release 1.0's top plus 25 ps, and held to them the repairs
+    of that top stalled at global route (run T3).
+    """
+    values = [sides[side] for pattern, sides in entries
+              if side in sides and (pattern == "*" or (not star_only and fnmatch.fnmatchcase(port, pattern)))]
+    return min(values)
 
 
 def clock(limits, name):
@@ -80,18 +89,24 @@ def main():
     parser.add_argument("--clock-pin", default="clk")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--margin-ps", type=float, default=10.0, help="kept in hand on each side")
+    parser.add_argument("--star-only", action="store_true", help="hold every port to the '*' entries alone")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     text = Path(arguments.view).read_text()
     if not re.search(r'time_unit\s*:\s*"1ps"', text):
         sys.exit("budget_view: the view's time unit is not 1ps")
-    budgets = port_budgets(arguments.budgets, arguments.mode)
+    entries = port_entries(arguments.budgets, arguments.mode)
     period, uncertainty = clock(arguments.limits, arguments.clock)
     latency = (first_value(text, "min_clock_tree_path") + first_value(text, "max_clock_tree_path")) / 2
 
-    output_delay = latency + 1000.0 * (period - uncertainty - budgets["output"]) + arguments.margin_ps
-    input_setup = 1000.0 * (period - uncertainty - budgets["input"]) - latency + arguments.margin_ps
+    def output_delay(port):
+        budget = port_budget(entries, port, "output", arguments.star_only)
+        return latency + 1000.0 * (period - uncertainty - budget) + arguments.margin_ps
+
+    def input_setup(port):
+        budget = port_budget(entries, port, "input", arguments.star_only)
+        return 1000.0 * (period - uncertainty - budget) - latency + arguments.margin_ps
 
     lines = text.split("\n")
     stack = []           # open groups: [header, timing_type]
@@ -126,10 +141,10 @@ def main():
             if len(stack) >= 2 and stack[-2][0] == "timing()" and pin != arguments.clock_pin:
                 kind = stack[-2][1]
                 if kind == "rising_edge" and re.match(r"cell_(rise|fall)\(", header):
-                    replace_with = output_delay
+                    replace_with = output_delay(pin)
                     changed["output"] += 1
                 elif kind == "setup_rising" and re.match(r"(rise|fall)_constraint\(", header):
-                    replace_with = input_setup
+                    replace_with = input_setup(pin)
                     changed["input"] += 1
             # Both clock-tree paths take the mean latency, so the clock tree balances the slice's
             # registers on average against the top's, not its latest register.
@@ -154,8 +169,9 @@ def main():
     result = "\n".join(out)
     result = result.replace("library (", "/* Budget view made by flow/budget_view.py; not for sign-off. */\nlibrary (", 1)
     Path(arguments.out).write_text(result)
-    print(f"budget_view: mean clock latency {latency:.1f} ps; output arcs {output_delay:.1f} ps "
-          f"({changed['output']} tables), input setup {input_setup:.1f} ps ({changed['input']} tables)")
+    print(f"budget_view: mean clock latency {latency:.1f} ps; output arcs {output_delay('*'):.1f} ps at the "
+          f"'*' budget ({changed['output']} tables), input setup {input_setup('*'):.1f} ps ({changed['input']} tables), "
+          f"{'the * entries alone' if arguments.star_only else 'each port held to its tightest entry'}")
 
 
 if __name__ == "__main__":

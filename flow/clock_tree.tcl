@@ -12,41 +12,14 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -max_skew 30
 detailed_placement
 
-# SRAM clock latency against the flops' mean, at each corner, as sign-off takes the mean: midway
-# between early and late, clock gates and macros left out. Written to the stage's folder.
+# SRAM clock latency against the flops' mean, on the placement estimate (flow/sram_clock.tcl)
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 file mkdir $build/cts
-set sram_report [open $build/cts/sram_clock.rpt w]
-puts $sram_report [format "%-6s %-7s %9s %9s %9s %6s" corner clock flop_mean sram_min sram_max srams]
-foreach corner $corner_names {
-    foreach clock_object [get_clocks] {
-        set clock [get_name $clock_object]
-        set mean [mean_clock_arrival $clock $corner]
-        set head "($clock ^) r "
-        set offsets {}
-        foreach inst [$block getInsts] {
-            if {![string match fake* [[$inst getMaster] getName]]} continue
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-                if {$pin eq "" || ![get_property $pin is_clock]} continue
-                with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-                set at [string first $head $text]
-                if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
-                lappend offsets [expr {($early + $late) / 2 - $mean}]
-            }
-        }
-        if {[llength $offsets] == 0} continue
-        set line [format "%-6s %-7s %9.1f %+9.1f %+9.1f %6d" $corner $clock $mean \
-            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
-        puts $sram_report $line
-        puts "clock tree: SRAM clock pins against the flops' mean: $line"
-    }
-}
-close $sram_report
+source flow/sram_clock.tcl
+report_sram_clock $build/cts/sram_clock.rpt
 
 # Port budgets now follow the tree's mean arrival, so the constraints are read again once the
 # wires are estimated. The register nearest the mean is then the one that sign-off will choose.

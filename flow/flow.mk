@@ -51,10 +51,10 @@ $(eval $(call layout_stage,scan,$(SLICE_BUILD)/pdn/pdn.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,place,$(SLICE_BUILD)/scan/scan.odb))
 $(eval $(call layout_stage,stitch,$(SLICE_BUILD)/place/place.odb flow/scan_stitch.tcl))
 $(eval $(call layout_stage,repair,$(SLICE_BUILD)/stitch/stitch.odb))
-$(eval $(call layout_stage,cts,$(SLICE_BUILD)/repair/repair.odb flow/clock_tree.tcl))
+$(eval $(call layout_stage,cts,$(SLICE_BUILD)/repair/repair.odb flow/clock_tree.tcl flow/sram_clock.tcl))
 $(eval $(call layout_stage,grt,$(SLICE_BUILD)/cts/cts.odb))
 $(eval $(call layout_stage,route,$(SLICE_BUILD)/grt/grt.odb))
-$(eval $(call layout_stage,final,$(SLICE_BUILD)/route/route.odb))
+$(eval $(call layout_stage,final,$(SLICE_BUILD)/route/route.odb flow/sram_clock.tcl))
 
 # GDS of the final layout, merged by KLayout from the DEF and the cells' own layouts
 PYTHON_EXE ?= python3
@@ -123,11 +123,14 @@ $(SLICE_ABSTRACT)/rse_slice_%.lib: $(SLICE_ABSTRACT)/inputs.sha256
 
 # Budget view for the engine's repairs behind the clock tree (generated, never committed)
 SLICE_BUDGETS ?= signoff/rse_slice.budgets.toml
+# Kept in hand on each side of a port, on top of its budget. With none, the engine's routed repair
+# met its budget view but the final layout missed setup at an input port by 11.6 ps (trial H7).
+BUDGET_MARGIN_PS ?= 10
 
 $(SLICE_ABSTRACT)/rse_slice_ss_budget.lib: $(SLICE_ABSTRACT)/rse_slice_ss.lib flow/budget_view.py $(SLICE_BUDGETS) \
 		signoff/rse_slice.limits.toml
 	$(PYTHON) flow/budget_view.py --view $(SLICE_ABSTRACT)/rse_slice_ss.lib --budgets $(SLICE_BUDGETS) \
-		--limits signoff/rse_slice.limits.toml --out $@
+		--limits signoff/rse_slice.limits.toml --margin-ps $(BUDGET_MARGIN_PS) --out $@
 
 slice_abstract: $(SLICE_VIEWS) $(SLICE_ABSTRACT)/rse_slice_ss_budget.lib
 
@@ -178,11 +181,11 @@ $(eval $(call engine_stage,scan,$(ENGINE_BUILD)/pdn/pdn.odb flow/scan_swap.tcl))
 $(eval $(call engine_stage,place,$(ENGINE_BUILD)/scan/scan.odb))
 $(eval $(call engine_stage,stitch,$(ENGINE_BUILD)/place/place.odb flow/scan_stitch.tcl))
 $(eval $(call engine_stage,repair,$(ENGINE_BUILD)/stitch/stitch.odb))
-$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/repair/repair.odb flow/clock_tree.tcl))
+$(eval $(call engine_stage,cts,$(ENGINE_BUILD)/repair/repair.odb flow/clock_tree.tcl flow/sram_clock.tcl))
 $(eval $(call engine_stage,grt,$(ENGINE_BUILD)/cts/cts.odb))
 $(eval $(call engine_stage,route,$(ENGINE_BUILD)/grt/grt.odb))
 $(eval $(call engine_stage,eco,$(ENGINE_BUILD)/route/route.odb))
-$(eval $(call engine_stage,final,$(ENGINE_BUILD)/eco/eco.odb))
+$(eval $(call engine_stage,final,$(ENGINE_BUILD)/eco/eco.odb flow/sram_clock.tcl))
 
 # Placed timing and counts
 $(ENGINE_BUILD)/report/inputs.sha256: flow/engine/report.tcl $(ENGINE_COMMON) $(ENGINE_BUILD)/repair/repair.odb $(SLICE_BUILD)/report/summary.rpt FORCE

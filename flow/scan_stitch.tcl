@@ -192,33 +192,44 @@ close $report
 # Buffer tree on scan_en
 # Sinks are split in halves along the longer side of their box until a group fits one buffer,
 # and each level of buffers is grouped again the same way up to the port.
-proc split_sinks {sinks fanout} {
-    if {[llength $sinks] <= $fanout} { return [list $sinks] }
+# A group is split while it holds more than fanout sinks, or while its box is wider or taller than
+# max_span (in database units) and it holds more than two, so that no net of the tree runs far.
+proc split_sinks {sinks fanout max_span} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $sinks]
+    if {$count <= $fanout && ($count <= 2 || max($width, $height) <= $max_span)} { return [list $sinks] }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-        [split_sinks [lrange $sorted $half end] $fanout]]
+    set half [expr {$count / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $fanout $max_span] \
+        [split_sinks [lrange $sorted $half end] $fanout $max_span]]
 }
 
-# The tree that placement buffered on scan_en is taken down to its sinks first.
+# The tree that placement buffered on scan_en is taken down to its sinks first, through buffers and
+# inverters alike: placement's repairs also drive scan_en through pairs of inverters, and a tree
+# that left them would hang hundreds of SE pins behind a leftover chain (review row H3). A sink
+# behind an odd number of inverters would take scan_en inverted, which the design never does, so
+# it stops the stage; and every SE pin of a scan flop or clock gate must end up a sink.
 set enable_bterm [$block findBTerm scan_en]
 set enable_net [$enable_bterm getNet]
 set sinks {}
-set pending [list $enable_net]
+set pending [list [list $enable_net 0]]
 set removed 0
 while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net parity
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            lappend pending [[$inst findITerm Y] getNet]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend pending [list [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master_name]}]]
             continue
+        }
+        if {$parity} {
+            error "stitch: [$inst getName]/[[$iterm getMTerm] getName] takes scan_en through an odd number of inverters"
         }
         set box [$iterm getBBox]
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -231,17 +242,31 @@ while {[llength $pending] > 0} {
         incr removed
     }
 }
-puts "stitch: scan_en has [llength $sinks] sinks, $removed buffers of placement removed"
+set enable_pins 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|ICG)} $master_name]} {
+        if {[$inst findITerm SE] ne "NULL"} { incr enable_pins }
+    } elseif {$master_name eq "rse_slice"} {
+        incr enable_pins
+    }
+}
+if {[llength $sinks] != $enable_pins} {
+    error "stitch: scan_en reaches [llength $sinks] pins, but the level has $enable_pins SE and slice scan_en pins"
+}
+puts "stitch: scan_en has [llength $sinks] sinks, $removed buffers and inverters of placement removed"
 # The tree is sized for the 100 MHz shift and the slew limit, and no repair rebuilds it: a leaf
 # buffer (BUFx4) drives up to 24 scan flops or clock gates near each other, and every buffer above
-# (BUFx12f) drives at most eight buffers of the level below, so that no net of the tree spans much
-# more than an eighth of the die. With 24 at every level, the engine's second level spanned half
-# the die and broke the 320 ps slew limit by up to 213 ps (trial H2).
+# (BUFx12f) drives at most eight buffers of the level below. No group's box spans more than 80 um
+# unless it holds two sinks or fewer. With 24 at every level, the engine's second level spanned
+# half the die and broke the 320 ps slew limit by up to 213 ps (trial H2); with eight but no span
+# bound, its root net ran the whole band and missed it by 92 ps (trial H4).
+set enable_span_um 80
 set level 0
 while {1} {
     set enable_fanout [expr {$level == 0 ? 24 : 8}]
     set enable_buffer [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
-    set groups [split_sinks $sinks $enable_fanout]
+    set groups [split_sinks $sinks $enable_fanout [expr {$enable_span_um * $dbu}]]
     set root [expr {[llength $groups] == 1}]
     set next_sinks {}
     set index 0

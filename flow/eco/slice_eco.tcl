@@ -480,7 +480,9 @@ for {set round 1} {$round <= 3} {incr round} {
             puts [format "eco: round %d hold %s %s %.1f ps" $round $corner [get_full_name $pin] $slack]
             if {$slack < $hold_margin} {
                 regexp {^(\w+)_q\[(\d)\]} [plain [$flop getName]] -> port bit
-                dict set repairs [[$flop findITerm D] getNet] [list $flop HB2xp67_ASAP7_75t_R eco_hold_${port}_$bit]
+                # A second round's buffer on the same bit takes the round in its name.
+                set suffix [expr {$round == 1 ? "" : "_r$round"}]
+                dict set repairs [[$flop findITerm D] getNet] [list $flop HB2xp67_ASAP7_75t_R eco_hold_${port}_$bit$suffix]
             }
         }
     }
@@ -493,7 +495,8 @@ for {set round 1} {$round <= 3} {incr round} {
                 set mux_net [[$gate findITerm A] getNet]
                 set mux_driver [driver_of $mux_net]
                 if {![string match BUF* [[[$mux_driver getInst] getMaster] getName]]} {
-                    dict set repairs $mux_net [list [$mux_driver getInst] BUFx4_ASAP7_75t_R eco_drive_lane${lane}_digit_$bit]
+                    set suffix [expr {$round == 1 ? "" : "_r$round"}]
+                    dict set repairs $mux_net [list [$mux_driver getInst] BUFx4_ASAP7_75t_R eco_drive_lane${lane}_digit_$bit$suffix]
                 }
             }
         }

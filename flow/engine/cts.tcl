@@ -11,18 +11,20 @@ source flow/clock_tree.tcl
 
 # Repair at both corners
 # Every repair keeps the functional case analysis (scan_en low), as sign-off's functional mode
-# does, so setup repair never sees the scan_en tree's paths at the 1 ns clock and leaves the tree
-# as the stitch stage built it. The kit's scan flop checks SI against its clock whatever SE
+# does, so setup repair never sees the scan_en tree's paths at the 1 ns clock, and the tree is held
+# dont_touch, so no repair removes, resizes or buffers it. The kit's scan flop checks SI against its clock whatever SE
 # holds, so hold repair still pads the shift paths between neighbouring flops (Q or QN to SI), as
 # sign-off's shift mode times them. The SRAM inputs carry a 50 ps hold check of their own, which
 # the repair meets like any other. The hold margin comes with the libraries (hold_margin).
 estimate_parasitics -placement
 set max_utilization 85
+hold_enable_tree
 delay_cells 0
 repair_design -max_utilization $max_utilization
 repair_timing -setup -max_utilization $max_utilization
 delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+release_enable_tree
 detailed_placement
 check_placement
 

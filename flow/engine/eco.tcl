@@ -15,12 +15,18 @@ set_propagated_clock [all_clocks]
 
 set report_dir $build/eco
 file mkdir $report_dir
+set setup_margin 20
 
-# Three rounds, delay cells barred as in the stages before. The functional case analysis stands,
+# Five rounds, delay cells barred as in the stages before, aiming 20 ps above setup. Held to the
+# interfaces' budgets, global route ends short on the band's slice ports, and routed rounds that
+# aimed at zero left the final layout at +0.7 ps (trial H5); at 20 ps in five rounds it kept
+# +26.0 ps (trial H8), where 10 ps gave no steady gain. The functional case analysis stands,
 # as at the clock tree and global route, so setup repair leaves the scan_en tree alone, and hold
 # repair still sees the shift paths, whose SI checks the kit's scan flop makes whatever SE holds.
 delay_cells 0
-hook_repair_routed $platform/rcx_patterns.rules 3 $hold_margin 85
+hold_enable_tree
+hook_repair_routed $platform/rcx_patterns.rules 5 $hold_margin 85 $setup_margin
+release_enable_tree
 delay_cells 1
 
 # The router's markers, and opens or dead ends of the wiring, whichever round routed last

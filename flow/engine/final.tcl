@@ -55,7 +55,17 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 report_clock_skew > $report_dir/skew.rpt
+source flow/sram_clock.tcl
+report_sram_clock $report_dir/sram_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+# The scan_en tree is constant under the case analysis of both modes, here and in sign-off, so no
+# report gives its slew. It is checked once more with scan_en free; check_targets judges the count.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_scan_en.rpt
+set_case_analysis 0 [get_ports scan_en]
+set enable_channel [open $report_dir/electrical_scan_en.rpt]
+set enable_violations [regexp -all {VIOLATED} [read $enable_channel]]
+close $enable_channel
 set summary [open $report_dir/summary.rpt w]
 dict for {name count} $counts {
     puts $summary [format "%s %d" $name $count]
@@ -63,6 +73,7 @@ dict for {name count} $counts {
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $used_area / $core_area}]]
 puts $summary [format "antenna_violations %d" $antenna_violations]
+puts $summary [format "scan_en_electrical_violations %d" $enable_violations]
 foreach corner $corner_names {
     report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
         > $report_dir/setup_$corner.rpt

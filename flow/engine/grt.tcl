@@ -19,10 +19,12 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 # With the functional case analysis, as at the clock tree
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_enable_tree
 delay_cells 0
 repair_timing -setup -max_utilization 85
 delay_cells 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+release_enable_tree
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement

@@ -9,6 +9,7 @@ open_stage stitch
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
+hold_enable_tree
 delay_cells 0
 
 # Electrical repair
@@ -22,4 +23,5 @@ repair_timing -setup -max_utilization $max_utilization
 detailed_placement
 check_placement
 
+release_enable_tree
 save_stage repair

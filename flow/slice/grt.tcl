@@ -16,8 +16,10 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 # With the functional case analysis, as at the clock tree
 estimate_parasitics -global_routing
 global_route -start_incremental
+hold_enable_tree
 repair_design -max_utilization 70
 repair_timing -setup -hold -hold_margin $hold_margin -max_utilization 70
+release_enable_tree
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement

@@ -67,3 +67,21 @@ proc save_stage {stage} {
 # (Specification, Floorplan and clocking: hold margin)
 set hold_margin 8
 
+
+# The scan_en tree is the stitch stage's, sized for the shift and the slew limit. The repairs hold
+# it dont_touch, so that they neither remove, resize nor buffer it on a constant net (review row H2),
+# and the flag is lifted again before a stage saves its database.
+proc enable_tree {} {
+    return [list [get_nets -quiet {scan_en scan_en_*}] [get_cells -quiet scan_en_buffer_*]]
+}
+proc hold_enable_tree {} {
+    lassign [enable_tree] nets cells
+    if {[llength $nets] == 0} { error "no scan_en net found" }
+    set_dont_touch $nets
+    if {[llength $cells] > 0} { set_dont_touch $cells }
+}
+proc release_enable_tree {} {
+    lassign [enable_tree] nets cells
+    unset_dont_touch $nets
+    if {[llength $cells] > 0} { unset_dont_touch $cells }
+}

@@ -261,7 +261,7 @@ foreach mode $modes {
         unset_case_analysis [get_ports scan_en]
         set enable_report [open $report_dir/enable.rpt w]
         foreach side {max min} name {setup hold} {
-            set path [lindex [find_timing_paths -from [get_ports scan_en] -to [get_clocks clk] -path_delay $side] 0]
+            set path [lindex [find_timing_paths -from [get_ports scan_en] -to [get_clocks clk] -path_delay $side -sort_by_slack] 0]
             if {$path eq ""} {
                 lappend failures "shift $corner: no path from scan_en is timed"
                 puts $enable_report "$name untimed"

@@ -364,21 +364,34 @@ def main():
                       f"(at most {ROUTED_CELLS_MAX}), {added:+d} after placement repair "
                       f"(at most {ADDED_CELLS_MAX})")
 
-    # SRAM clock latency, from the clock tree stage's report of each level (placement estimate)
+    # SRAM clock latency, from the final stage's report of each level (its own extraction)
     def sram_clock():
         texts = []
         worst = 0.0
         for name, build in (("slice", slice_build), ("engine", engine_build)):
-            lines = (build / "cts" / "sram_clock.rpt").read_text().splitlines()
+            lines = (build / "final" / "sram_clock.rpt").read_text().splitlines()
             rows = [line.split() for line in lines[1:] if line.strip()]
             if not rows or any(len(row) != 6 for row in rows):
-                raise Unreadable(f"the {name}'s cts/sram_clock.rpt has no rows or a malformed one")
+                raise Unreadable(f"the {name}'s final/sram_clock.rpt has no rows or a malformed one")
             for corner, clock, mean, low, high, count in rows:
                 worst = max(worst, abs(float(low)), abs(float(high)))
                 texts.append(f"{name} {corner} {float(low):+.1f} to {float(high):+.1f} ps ({count})")
         checks.result("sram_clock", worst <= SRAM_CLOCK_OFFSET_MAX_PS,
                       f"SRAM clock pins from the flops' mean: {', '.join(texts)} "
                       f"(at most {SRAM_CLOCK_OFFSET_MAX_PS:.0f} ps either way)")
+
+    # Slew, capacitance and fanout of the scan_en tree, which the case analysis of both modes hides
+    def enable_electrical():
+        texts = []
+        total = 0
+        for name, build in (("slice", slice_build), ("engine", engine_build)):
+            counts = placed_counts(build / "final" / "summary.rpt")
+            if "scan_en_electrical_violations" not in counts:
+                raise Unreadable(f"the {name}'s final summary has no scan_en_electrical_violations line")
+            total += counts["scan_en_electrical_violations"]
+            texts.append(f"{name} {counts['scan_en_electrical_violations']}")
+        checks.result("enable_electrical", total == 0,
+                      f"slew, capacitance and fanout misses with scan_en free: {', '.join(texts)}")
 
     checks.run("slice_utilization", utilization)
     checks.run("engine_outline", outline)
@@ -390,6 +403,7 @@ def main():
     checks.run("placed_cells", cell_count)
     checks.run("routed_cells", routed_cells)
     checks.run("sram_clock", sram_clock)
+    checks.run("enable_electrical", enable_electrical)
 
     unknown = [name for name in checks.only if name not in checks.ran]
     if unknown:

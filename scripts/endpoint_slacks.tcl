@@ -3,9 +3,10 @@
 # The hold list at FF serves the derivation of the flow's hold margin (Specification, Hold repair
 # and clock latency): the same endpoints are listed on the global-route estimate and on the final
 # layout with sign-off's extracted parasitics, and the differences show how much hold the flow's
-# estimate overstates. The setup list at SS shows the paths into and out of the SRAMs. scan_en is
-# left free for hold, as the repairs see it, so a scan flop's SI pin (shift mode) and its D pin
-# (functional mode) are both listed; setup keeps the functional case analysis.
+# estimate overstates. The setup list at SS shows the paths into and out of the SRAMs. With
+# SLACK_FREE_ENABLE=1 scan_en is left free, as the repairs of release 1.1 saw it, which adds the SE
+# pins; by default the functional case analysis stands, as in every repair from release 1.2 on, and
+# a scan flop's SI pin is listed all the same, since the kit's scan flop checks SI whatever SE holds.
 #
 # SLACK_LEVEL     slice or engine
 # SLACK_DATABASE  stage database (.odb)
@@ -36,7 +37,7 @@ if {$env(SLACK_SPEF) eq ""} {
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {$side eq "min"} { unset_case_analysis [get_ports scan_en] }
+if {[info exists env(SLACK_FREE_ENABLE)] && $env(SLACK_FREE_ENABLE)} { unset_case_analysis [get_ports scan_en] }
 
 proc endpoint_kind {pin_name} {
     set pin [get_pins -quiet $pin_name]

@@ -56,7 +56,8 @@ foreach stage $stages {
 }
 
 # Final layout at FF, or the global-route database on its estimate (HOLD_LAST=grt)
-# Hold is timed as the repair saw it, with scan_en free, so that the shift paths are timed too.
+# Hold is timed under the functional constraints, as every repair sees it from release 1.2 on; the
+# kit's scan flop checks SI whatever SE holds, so the shift paths are timed too.
 set last final
 if {[info exists env(HOLD_LAST)] && $env(HOLD_LAST) ne ""} { set last $env(HOLD_LAST) }
 if {$last ni {final grt}} { error "hold_breakdown: HOLD_LAST is final or grt, not $last" }
@@ -73,7 +74,6 @@ if {$last eq "final"} {
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Cell kinds
@@ -453,7 +453,7 @@ dict for {bucket pins} $endpoints {
     puts $summary $line
 }
 puts $summary ""
-puts $summary [format "hold_wns_ff_ps %.1f (scan_en free)" [sta::worst_slack -min]]
+puts $summary [format "hold_wns_ff_ps %.1f (functional case analysis)" [sta::worst_slack -min]]
 puts $summary "fill $fill (not counted)"
 
 puts $summary "cells of no known location [llength $others], listed in other.rpt"

@@ -7,7 +7,13 @@ operation, limits and errors, and budgets. A second review of the plan later
 worked four more cases through it (S1 to S4), and S5 was found in the first
 whole-engine simulations and reviewed the same way. The descending and
 signed change was given the same review before its RTL, by a reviewer who had
-only the requirements, the specification and the change (rows E1 onward).
+only the requirements, the specification and the change (rows E1 onward). The
+hold-repair recovery of release 1.2 (Specification, Hold repair and clock
+latency) was given to a reviewer with no part in the plan, who tried to break
+it on the plan, the flow changes and the trial layouts (rows H1 onward). The
+reviewer ran read-only timing and database sessions on the trials and on
+release 1.1's build; no sign-off run and no scan shift simulation was part of
+the review.
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=far``), layout and sign-off runs by their row in the runs table.
@@ -353,3 +359,120 @@ and the test or run that covers it. Bench runs are named by their plusargs
        row order in both directions.
      - None.
      - ``test=flags`` with the interface's examples as fixed cases.
+   * - H1
+     - serious
+     - Port budgets. Timed flat at SS on the first trial with the new margin
+       and tree, the top missed five interfaces' budgets: ``u_slice3/cnt_ren``
+       input 33.6 ps over 470, ``req_credit`` input 27.2 over 340,
+       ``sct_pos`` output 26.0 over 480, ``req_valid`` output 19.0 over 440.
+       The engine's repairs held every port to the 600 ps ``*`` entry, so a
+       re-laid-out top drifts (``req_`` input 314.1 ps in R6, 367.2 ps here),
+       and the slices' clock balance moved once the SRAMs no longer lengthened
+       the slice view's latest clock-tree path (midpoint 228.1 to 217.9 ps).
+     - The budget view holds each port to the tightest entry that names it,
+       the interface's budget, as sign-off and flat timing take it
+       (``flow/budget_view.py``; ``--star-only`` gives the old view). The
+       budgets file is unchanged. The balance of the slice clock pin stays on
+       the view's midpoint.
+     - Flat timing at SS and FF of trial H4 on the flow's parasitics: every
+       interface at least 36 ps inside its budget; release candidate R7's flat
+       timing on sign-off's parasitics.
+   * - H2
+     - serious
+     - The slice's placement repair rebuilt the ``scan_en`` tree although the
+       case analysis held it constant: 16 buffers removed, 90 BUFx4 sized
+       down to BUFx3, 15 buffers added on its branches; level-1 nets then drove
+       49 to 84 loads. The plan's "the enable tree is the stitch stage's" did
+       not hold.
+     - Every repair (placement, clock tree, global route, the engine's routed
+       repair) holds the tree's nets and buffers ``dont_touch`` and lifts the
+       flag before saving. A structural check of the final tree against the
+       stitch stage's is not written; the cause table's ``scan enable`` row
+       counts cells added on the tree after placement repair.
+     - ``make hold_breakdown`` of trials H5 and H6 and of R7 (no cell on the
+       tree after placement repair).
+   * - H3
+     - serious
+     - The stitch took placement's buffering of ``scan_en`` down through
+       ``BUF*`` cells only. At the engine 837 SE pins stayed behind a leftover
+       chain of inverters (INVxp33, INVx4 with 27 loads, BUFx3), and with the
+       case analysis lifted five SE pins broke the 320 ps slew limit (worst
+       333.7 ps). The stitch counted 10,051 sinks of 10,888 pins.
+     - The teardown follows buffers and inverters, stops on a sink behind an
+       odd number of inverters, and stops unless every SE pin of a scan flop
+       or clock gate and every slice ``scan_en`` pin is a sink.
+     - Stitch of trial H5: 10,886 sinks at the engine, 6,051 in the slice,
+       every one counted.
+   * - H4
+     - serious
+     - Under the case analysis the tree's nets are constant, so neither the
+       flow's electrical report nor sign-off's gives their slew. The engine's
+       ``final/electrical.rpt`` was empty while the lifted check found the H3
+       misses.
+     - Each final stage writes ``electrical_scan_en.rpt`` with ``scan_en``
+       free and counts its misses; check_targets' ``enable_electrical`` fails
+       on any. It failed on trial H4 (six level-2 inputs of the engine's tree,
+       worst 411.7 ps, behind a root net that ran the whole band), and the
+       stitch then bounds every group of the tree to 80 um (trial H5: none).
+     - check_targets on trials H4 (FAIL) and H5 (PASS); R7's own checks.
+   * - H5
+     - minor
+     - The margin was derived at FF on release 1.1 alone. SRAM inputs have the
+       largest losses (30 ps in R6) but none lay in the window, the engine's
+       comparison spans its routed repair, and the in-engine term grew from
+       0.03 ps in R6 to 1.16 ps on the trial. At 8 and 7 ps the trial still
+       closed (largest window loss 3.30 and 0.71 ps, final minimum 8.75 and
+       10.70 ps, flat hold +8.8 ps at FF).
+     - None to the margin. The derivation is repeated on release candidate R7
+       with its sign-off parasitics, and its figures stand in the release
+       record beside R6's.
+     - HG2 on R7.
+   * - H6
+     - minor
+     - Neither ECO stage had run on a rebuilt slice; a second round of the
+       first ECO's hold buffers would reuse a name; comments and the ECO
+       README still gave 10 and 15 ps and release 1.0's start.
+     - Both stages ran on the rebuilt slice in trials H3 to H6; a later round
+       adds ``_rN`` to its buffers' names; the comments, the README and the
+       ``[frozen]`` text follow the new start and margin.
+     - Trials H3 to H6; R7's ECO'd slice sign-off.
+   * - H7
+     - minor
+     - The flat enable check leaves the ``pclk`` chain's 117 SE pins untimed,
+       and took its first path without sorting by slack.
+     - Paths are sorted by slack. The ``pclk`` SE pins stay untimed by this
+       check, written down in the flow's README and the specification.
+     - Trial flat timing runs of H4; open for the ``pclk`` pins.
+   * - H8
+     - minor
+     - The specification predicted that setup into the SRAMs would lose about
+       40 ps; on the trial it rose from +70.1 to +181.7 ps at SS, since fewer
+       hold buffers sit on the inputs (out of them +149.9 to +124.5 ps; hold
+       into them at FF +24.7 to +15.4 ps). The SRAM clock target was judged on
+       the placement estimate only.
+     - The specification gives measured figures. The final stage of each
+       level writes ``sram_clock.rpt`` on its extraction, which check_targets
+       judges.
+     - R7's final layouts and ``scripts/endpoint_slacks.tcl`` on them.
+   * - H9
+     - minor
+     - ``scripts/endpoint_slacks.tcl`` and ``scripts/hold_breakdown.tcl`` still
+       lifted the case analysis "as the repairs see it", which no repair does
+       any more, and listed SE endpoints that no repair touches.
+     - Both keep the functional case analysis; ``SLACK_FREE_ENABLE=1`` gives
+       release 1.1's view (as HG1 was made).
+     - Reading.
+   * - H10
+     - none
+     - Do the shift hops still get hold repair under the functional case
+       analysis? Yes: R6's flat func and shift hold lists hold the same 34,309
+       SI endpoints, and on the trial the SI minimum at final is 8.75 ps
+       (slice) and 10.70 ps (engine).
+     - None: the kit's SDFH checks SI whatever SE holds.
+     - The reviewer's runs on the gap lists and on the trial.
+   * - H11
+     - none
+     - Does ``dont_touch`` persist in saved databases, or the lifted case
+       analysis at report time? Neither did in the trials.
+     - None.
+     - The reviewer's database queries.

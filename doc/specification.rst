@@ -367,8 +367,118 @@ each rail.
 ``clk`` enters at the middle of the south edge. The top's tree runs along the
 band to each slice's clock pin and balances the slices' mean register latency
 behind the pin (about 228 ps at SS, from their timing views) against the band's
-registers. SRAM clock pins hang on
-the register tree at both levels.
+registers. SRAM clock pins are sinks of the register tree at both levels (see
+Hold repair and clock latency).
+
+Hold repair and clock latency
+-----------------------------
+
+Release 1.1 added 22,563 cells after placement repair to the engine with its
+four slices (108,359 placed, 130,922 routed). Three choices of the flow caused
+most of them (the closure record's cause table): a hold margin on the scan hops
+that sign-off does not need, setup repair rebuilding the ``scan_en`` tree, and
+SRAM clock pins clocked after the flops. Release 1.2 removes each at its cause,
+with the RTL, constraints, outline, pins and port budgets unchanged.
+
+*Hold margin.* The repairs after the tree ask for the constraints' 8 ps of hold
+uncertainty and a margin of their own for what the estimate misses. The margin
+is sized from release 1.1's layouts (build R6) by ``scripts/endpoint_slacks.tcl``
+and ``scripts/hold_gap.py`` (run HG1), which list the FF hold slack of every
+endpoint under 100 ps on the global-route estimate after repair and on the
+final layout with sign-off's FF parasitics, and compare them pin by pin. The
+endpoints that lay within 6 ps above the 15 ps margin then in force are the
+ones a repair leaves at its margin, and their largest loss is what the margin
+must cover:
+
+================= ===================================== =====================================
+Endpoints         Slice: pins in window, largest loss   Engine: pins in window, largest loss
+================= ===================================== =====================================
+scan hops (SI)    2,149, 3.98 ps                        1,015, 5.17 ps
+register paths    1, none                               12, 0.14 ps
+input-port paths  53, 7.08 ps                           17, 0.71 ps
+================= ===================================== =====================================
+
+Losses grow with the slack at global route: a port path with 30 ps there loses
+up to 17.8 ps, but keeps over 10 ps at sign-off. The gap between a level alone
+and the engine timed flat comes on top: flat timing of R6 at FF, listing every
+endpoint (``FLAT_HOLD_LIST=1``), gives a slice endpoint with under 25 ps alone
+at most 0.03 ps less inside the engine, and a top endpoint at most 0.98 ps less
+than the engine's sign-off against the slices' views. The margin is the sum,
+rounded up: 8 ps in the slice (7.08 + 0.03) and 7 ps in the engine
+(5.17 + 0.98). It holds at the clock tree and global-route repairs of each
+level, in the engine's repair on routed, extracted wires, and in both ECO
+stages of the slice, which work on global routes as the slice's repair does.
+
+*``scan_en``.* Release 1.1 lifted the case analysis on ``scan_en`` from the
+clock tree stage on, before setup repair, so that hold repair would see the
+shift hops; setup repair then timed the enable tree at the 1 ns clock and
+rebuilt it (1,227 cells a slice). The kit's scan flop checks SI against its
+clock whatever SE holds (its SI checks have no condition on SE), so the shift
+hops are timed in the functional case analysis as well. Every repair now keeps
+that case analysis (``scan_en`` low), at placement, clock tree, global route
+and the engine's repair on routed wires, as sign-off's functional mode does,
+and holds the enable tree's nets and buffers ``dont_touch``: setup repair never
+sees the tree's paths, no repair removes, resizes or buffers it on its
+constant nets (review row H2), and hold repair still pads the hops (Q or QN
+to SI) at SS and FF with the margin above, which sign-off's shift mode then
+times.
+
+The enable tree is the stitch stage's, sized for the 100 MHz shift and the
+320 ps slew limit. The stitch first takes placement's buffering of
+``scan_en`` down to its sinks, through buffers and inverter pairs alike, and
+stops unless every SE pin of a scan flop or clock gate, and every slice's
+``scan_en`` pin at the engine, is a sink (review row H3: 837 SE pins had stayed
+behind a leftover inverter chain). BUFx4 leaves then drive at most 24 sinks
+near each other, and BUFx12f cells above them at most eight buffers, in groups
+no wider or taller than 80 um unless they hold two buffers or fewer. The
+case analysis of both modes holds the tree constant, so neither the flow's
+electrical reports nor sign-off's give its slew: each final stage times it
+once more with ``scan_en`` free into ``final/electrical_scan_en.rpt``, and the
+project's target check fails on any slew, capacitance or fanout miss there
+(review row H4). Flat timing times the tree in shift mode, with the case
+analysis lifted, from the ``scan_en`` port to every register and clock gate on
+``clk`` of the engine and its four slices, at the 10 ns shift clock and the
+port's 4 ns shift budget (Layout flow, Flat timing); the 117 SE pins of the
+``pclk`` chain are not timed there (review row H7). The scan shift simulation
+flushes every chain at both levels; the chains are stitched by location at the
+stitch stage and balanced by flop count, as before.
+
+*Port budgets at the engine.* The engine's repairs behind the tree read a
+budget view of the slice. Up to release 1.1 it held every port to the 600 ps
+``*`` entry, and the interfaces' own budgets (340 to 600 ps, the worst outside
+delays of release 1.0's top plus 25 ps) held only because the top's layout
+was that one. Re-laid out with the new margin and tree, the top drifted past
+five interfaces' budgets by up to 33.6 ps in flat timing (review row H1). The
+view now holds each port to its interface's budget, as sign-off of the slice
+and flat timing take it (``flow/budget_view.py``), with 10 ps kept in hand on
+each side, and the budgets file is unchanged. Held so, the repair at global
+route ends short on a few slice ports (45.9 ps in trial H5), which the
+engine's repair on routed, extracted wires closes; it aims 20 ps above setup
+in five rounds (trial H8: +26.0 ps at SS after extraction, every interface at
+least 77 ps inside its budget in flat timing on the flow's parasitics).
+
+*SRAM clock latency.* Release 1.1 held the SRAM clock pins off the tree and
+hung each on a copy of its nearest leaf buffer, placed at the pin. That copy
+hung tens of microns from its parent net, with up to eight copies on one
+parent, and clocked the SRAMs 35 to 60 ps after the flops' mean at FF (162 to
+180 ps against a mean of 128 ps), so that most SRAM inputs needed a hold
+buffer even without a margin. The SRAM clock pins now stay on the clock net
+and the tree builder balances them with the flops as sinks of the same tree.
+The target is the flops' mean arrival, as sign-off takes it (midway between
+early and late, clock gates and macros left out), within 15 ps at SS and FF.
+The clock tree stage writes the SRAM pins' offsets on the placement estimate
+(``cts/sram_clock.rpt``) and the final stage on its extraction
+(``final/sram_clock.rpt``), which the project's target check judges. In
+trial H5 the slice's sixteen pins lay +0.9 to +7.6 ps from the mean at FF and
++1.2 to +6.1 ps at SS, the engine's two staging macros -8.4 to -6.9 ps at FF.
+
+An SRAM clocked earlier captures its inputs earlier and launches its read data
+earlier. With the hold buffers gone from its inputs as well, setup into the
+slice's macros at SS rose from +70.1 ps in release 1.1 to +181.7 ps on the
+first trial, setup out of them fell from +149.9 to +124.5 ps, hold into them
+at FF from +24.7 to +15.4 ps and hold out of them from +228.4 to +195.6 ps
+(review row H8, on the flow's extraction). Sign-off times both directions at
+every macro, and the release record gives them on the release layouts.
 
 Descending and signed columns
 -----------------------------

@@ -62,7 +62,8 @@ the scan chains, and the scan ECO below puts them on.
 
 The new paths are measured on global routes and repaired before detailed
 routing: a hold buffer in front of each new register where its hold slack at
-FF is under 10 ps, and a buffer beside the mux where a flipped bit's setup
+SS or FF is under the flow's hold margin (8 ps in the slice; 10 ps up to
+release 1.1), and a buffer beside the mux where a flipped bit's setup
 slack at SS is under the 50 ps kept for the digit path, because the lane 1
 spares lie about 40 um from their registers. The stage fails on any router
 violation or wiring fault, and on a negative slack at SS or FF after
@@ -88,8 +89,9 @@ inversion, so a chain that changes between even and odd length swaps its
 The scan flop is wider than the plain one. Fillers are removed and the new
 flops are legalized with every other cell locked, so they move to the nearest
 free sites and nothing else moves. The new hops are measured on global routes
-with ``scan_en`` free, as in the flow's own repair, and a hop whose hold slack
-at SS or FF is under 15 ps gets an ``HB2xp67`` hold buffer in front of its
+under the functional constraints (the kit's scan flop checks SI whatever SE
+holds), and a hop whose hold slack at SS or FF is under the flow's hold margin
+(8 ps; 15 ps up to release 1.1) gets an ``HB2xp67`` hold buffer in front of its
 ``SI`` pin, in up to three rounds. The stage fails on any router violation or
 wiring fault, on a negative slack after extraction in either mode, and on a
 register's ``D`` pin missing setup or hold on global routes.

@@ -1,0 +1,177 @@
+Hold repair recovery and release 1.2
+====================================
+
+Release 1.1 added 22,563 cells after placement repair to the engine with its
+four slices (108,359 placed, 130,922 routed). The closure record put most of
+them on three choices of the flow: a 15 ps hold margin on top of the
+constraints' 8 ps, setup repair rebuilding the ``scan_en`` tree once the case
+analysis was lifted, and SRAM clock pins clocked 35 to 60 ps after the flops.
+Release 1.2 removes each at its cause (Specification, Hold repair and clock
+latency) with the RTL, the testbench, the constraints, the outline, the pins
+and the port budgets unchanged. Timing and power rest on the kit's
+typical-only SRAM views, so every such figure is an estimate.
+
+The hold margin (run HG1)
+-------------------------
+
+``scripts/endpoint_slacks.tcl`` listed the FF hold slack of every endpoint
+under 100 ps in release 1.1's build R6 (commit 81afbc6), with ``scan_en`` free
+as R6's repairs saw it: on the global-route database after its repair, on the
+global-route estimate, and on the final layout with sign-off's FF parasitics.
+Flat timing of R6 at FF with ``FLAT_HOLD_LIST=1`` listed the same for the
+engine with its four slices. ``scripts/hold_gap.py`` compared them pin by pin:
+
+.. code-block:: text
+
+   rse_slice: hold at FF, global-route estimate against the final layout
+   kind               pins  max loss | in window  max loss final min
+   data               4340     13.04 |         1     -1.71     20.24
+   data from port      453     17.81 |        53      7.08     13.70
+   port                206     10.18 |         0         -         -
+   scan_enable        6051      8.57 |         0         -         -
+   scan_in            5858     12.23 |      2149      3.98     13.91
+   sram                500     30.12 |         0         -         -
+   largest loss in the window [15, 21) ps: 7.08 ps (data from port, kb_wdata_q[58]$_DFF_P_/D)
+   largest loss inside the engine, endpoints under 25 ps alone: 0.03 ps (15617 endpoints compared)
+   hold margin: 8 ps
+
+   rse_engine: hold at FF, global-route estimate against the final layout
+   kind               pins  max loss | in window  max loss final min
+   data               8805     42.44 |        12      0.14     19.18
+   data from port      246     19.67 |        17      0.71     16.73
+   port                152      9.36 |         0         -         -
+   scan_in           10876     30.05 |      1015      5.17     13.75
+   slice                16     18.21 |         0         -         -
+   sram               531     19.41 |         0         -         -
+   largest loss in the window [15, 21) ps: 5.17 ps (scan_in, u_hub.g_steer[0].u_steer/steer_key[31]$_DFF_P_/SI)
+   largest loss inside the engine, endpoints under 25 ps alone: 0.98 ps (3786 endpoints compared)
+   hold margin: 7 ps
+
+The window holds the endpoints that lay within 6 ps above the 15 ps margin
+then in force, the ones a repair leaves at its margin. Larger losses belong to
+endpoints with more slack at global route: a port path with 30 ps there lost
+up to 17.8 ps and kept over 10 ps at sign-off. The engine's comparison spans
+its routed repair, which pads hold again to its own margin, so its losses are
+cut off there (review row H5). The script failed on a malformed list (exit 1,
+"line 1 is not a slack line").
+
+Trials at global route and on the final layout
+----------------------------------------------
+
+Each trial ran in a scratch build from the stage that changed, with the
+cells and slack of the flow's own extraction. ``make hold_breakdown
+HOLD_AT=grt`` gave the cause table at global route.
+
+====== =========================================================== ============ ============ ==============
+Trial  Change                                                      Slice cells  Top cells    Flow setup /
+                                                                   (routed)     (routed)     hold (ps)
+====== =========================================================== ============ ============ ==============
+R6     release 1.1                                                 19,706       52,098       +41.6 / +10.4,
+                                                                                             +27.1 / +13.4
+H2     margin 8/7 ps, setup repair with the case analysis, hold    16,653       50,919       +90.3 / +8.7,
+       with ``scan_en`` free, tree ``dont_touch``, SRAMs on the                              +23.7 / +8.1
+       tree
+H3     no stage lifts the case analysis, no ``dont_touch``,        16,659       51,085       +61.8 / +8.4,
+       BUFx12f upper levels of at most 8 in the enable tree                                  +28.0 / +10.7
+H4     budget view per interface, tree ``dont_touch`` again, the   16,842       49,386       +99.9 / +7.7,
+       stitch's teardown through inverters, the tree's own                                   +9.4 / +10.4
+       electrical check
+H5     the tree's groups bounded to 80 um                          16,842       50,516       +99.9 / +7.7,
+                                                                                             +0.7 / +9.3
+H6     the engine's routed repair aims 10 ps above setup           16,842       50,585       +99.9 / +7.7,
+                                                                                             -9.9 / +9.3
+H7a    no margin kept in hand in the budget view, routed repair    16,842       50,378       +99.9 / +7.7,
+       aiming at zero                                                                        -11.6 / +9.0
+H7b    as H7a, routed repair aiming 10 ps in five rounds           16,842       50,377       +99.9 / +7.7,
+                                                                                             -2.5 / +9.2
+H8a    10 ps in hand in the budget view, routed repair aiming      16,842       50,638       +99.9 / +7.7,
+       20 ps in five rounds (kept)                                                           +26.0 / +9.3
+H8b    as H8a, aiming 10 ps in five rounds                         16,842       50,586       +99.9 / +7.7,
+                                                                                             -9.7 / +9.3
+====== =========================================================== ============ ============ ==============
+
+Figures are slice then engine. What each trial showed:
+
+- H2, slice at global route: 1,748 cells added after placement repair
+  against R6's 4,986, none on the ``scan_en`` tree (R6: 1,361 by setup
+  repair at the clock tree stage); scan hops 938 (1,749), SRAM inputs 180
+  (918). At the engine the upper levels of the enable tree, which setup repair
+  had rebuilt in R6, broke the 320 ps slew limit by up to 213 ps once nothing
+  rebuilt them.
+- H3: the kit's scan flop checks SI whatever SE holds (a session on H2's
+  slice timed ``entry[30].row[11]/SI`` in the functional case analysis at
+  +20.5 ps, and found no path to its SE pin), so no stage needs to lift the
+  case analysis. The review (rows H1 to H4) then found the port budgets
+  missed in flat timing, the tree rebuilt by placement repair, 837 SE pins
+  behind a leftover inverter chain, and no check of the tree's slew.
+- H4: flat timing of the trial on the flow's parasitics passed at SS and FF,
+  every interface at least 36 ps inside its budget. The tree's own electrical
+  check failed at the engine (six misses, worst 411.7 ps at
+  ``scan_en_buffer_2_1/A``, behind a root net that ran the whole band).
+- H5: no miss on the tree; the engine's worst setup path at SS, inside the
+  prefix sum, kept +0.7 ps after global route had ended 45.9 ps short on a
+  slice port held to its budget.
+- H6: aiming 10 ps above setup in three routed rounds left the engine at
+  -9.9 ps after extraction and one slew miss.
+- H7: with no margin in the budget view the routed repair met its view, but
+  the final layout missed setup from the input port ``perm_ready`` to the
+  output stage's beat registers (-11.6 ps; -2.5 ps aiming 10 ps in five
+  rounds). The routed repair times port paths against the reference register
+  chosen when it reads the constraints, and the final timing chooses again.
+- H8: H5's inputs, built once more from the floorplan on, gave the same cell
+  count and slack (50,516 cells, +0.7 ps); the layouts were not compared byte
+  for byte. Aiming 20 ps in five
+  rounds kept +26.0 ps after extraction (its rounds reached +21.1 ps on their
+  own extraction); aiming 10 ps gave -9.7 ps. The slack at the end of the
+  routed repair moves by tens of ps between such settings, so H8a's setting
+  is kept for its result, not from a trend. Flat timing of H8a on the flow's
+  parasitics passed at SS (setup +26.0 ps) and FF (hold +7.7 ps), every
+  interface at least 77 ps inside its budget.
+
+SRAM clock pins
+---------------
+
+With the SRAM clock pins on the tree, the clock tree stage gave the slice's
+sixteen pins +4.0 to +11.2 ps from the flops' mean at FF on the placement
+estimate (H2; R6: +34 to +52 ps on sign-off's extraction), and the final
+stage +0.9 to +7.6 ps at FF and +1.2 to +6.1 ps at SS on its own extraction
+(H5). The engine's two staging macros lay -8.4 to -6.9 ps from the top's mean
+at FF (H5).
+
+Checks seen to fail
+-------------------
+
+======= ============================================================= ==========================================
+Run     Input                                                         Result
+======= ============================================================= ==========================================
+CT1     ``make check_targets`` on R6's build, with the new targets    FAIL routed_cells: 130,922 routed (at
+                                                                      most 120,000), +22,563 (at most 11,281);
+                                                                      FAIL sram_clock: no report
+FT10    flat timing of R6 at FF, watching a spare gate's input pin    FAIL: ``u_slice0/spare_lane0_0/A`` to
+        (``spare_lane0_0/A``), which nothing drives in either mode    ``u_slice3``: untimed in shift mode
+FT11    flat timing of R6 at SS with a planted copy of the            FAIL: scan_en tree setup slack
+        constraints: a 9.9 ns shift input delay on ``scan_en``        -1,558.0 ps
+FT12    flat timing of R6 at SS with the enable check                 PASS: setup +4,342.0 ps, hold +66.9 ps
+                                                                      at the enable tree's ends on ``clk``
+H4      check_targets' enable_electrical on trial H4                  FAIL: six misses at the engine
+======= ============================================================= ==========================================
+
+FT10 is the failing run of the branch that release 1.1 left unseen: a watched
+pin that the shift mode leaves untimed. FT10 to FT12 ran in a scratch folder
+on R6's sign-off netlists and parasitics with commit 2990c7a's flat timing.
+
+Mutant draws at the release bars
+--------------------------------
+
+The release runs' mutant draws of the slice and the ECO'd slice leave out the
+slice's own bench (90% and 85%, against 96.7% and 90% in the whole runs). The
+cause is sign-off, as documented: its help on the mutants check says that an
+extra bench counts for coverage and mutants except at a release, and no key
+of an ``[[extra_bench]]`` entry changes that. Both configurations list the
+bench correctly; R6's release runs read its file (same input hashes as the
+whole runs) and built only the engine's bench for the draw. The same 53
+mutants were drawn in both; three verdicts differ (3 and 29 caught by the
+slice bench's ``hold`` test, 92 by ``alternate``), which is the whole gap. This
+is sign-off's intended behaviour, not a fault, so no pending row stands for
+it; the release bars (85% and 70%) pass without the slice bench. A release
+mutants run was not repeated for this finding.

@@ -45,6 +45,17 @@ R6       81afbc6 rse_engine   final, extracted   +27.1     0         +13.4     0
 R6       81afbc6 slice ECO    ECO, extracted     +29.8     0         +11.5     0        0         54.3%   19,721
 R6       81afbc6 slice ECO    scan ECO,          +29.8     0         +11.5     0        0         54.3%   19,722
                               extracted
+H2       (trial) rse_slice    final, extracted   +90.3     0         +8.7      0        0         52.7%   16,653
+H3       94d860f rse_slice    final, extracted   +61.8     0         +8.4      0        0         52.7%   16,659
+H3       94d860f rse_engine   final, extracted   +28.0     0         +10.7     0        0         74.1%   51,085 (117,721 in all)
+H4       (trial) rse_slice    final, extracted   +99.9     0         +7.7      0        0         52.8%   16,842
+H4       (trial) rse_engine   final, extracted   +9.4      0         +10.4     0        0         73.9%   49,386 (116,754 in all)
+H5       (trial) rse_engine   final, extracted   +0.7      0         +9.3      0        0         74.0%   50,516 (117,884 in all)
+H6       (trial) rse_engine   final, extracted   -9.9      -51.8     +9.3      0        0         74.0%   50,585 (117,953 in all)
+H7a      (trial) rse_engine   final, extracted   -11.6     -88.3     +9.0      0        0         74.0%   50,378 (117,746 in all)
+H7b      (trial) rse_engine   final, extracted   -2.5      -7.4      +9.2      0        0         74.0%   50,377 (117,745 in all)
+H8a      98087de rse_engine   final, extracted   +26.0     0         +9.3      0        0         74.0%   50,638 (118,006 in all)
+H8b      (trial) rse_engine   final, extracted   -9.7      -48.3     +9.3      0        0         74.0%   50,586 (117,954 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -249,6 +260,18 @@ HO3         2b50218 both         ``make -j 4 handoff`` in R6's build            
 CI8         81afbc6 both         ``.ci/run`` on a clean clone, empty HOME         pass in 20 min 39 s (machine shared
                                                                                   with R6)
 CI9         5066f3b both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 27 s
+HG1         3b8d6e9 both         hold slack lists of R6 (grt estimate, final on   margin 8 ps (slice), 7 ps (engine);
+                                 sign-off's FF parasitics, flat), compared        see the hold recovery record
+CT1         538500e both         ``make check_targets`` on R6's build with the    FAIL routed_cells (130,922; +22,563)
+                                 release 1.2 targets                              and sram_clock (no report)
+FT10        2990c7a both         flat timing of R6 at FF, a spare gate's input    FAIL: untimed in shift mode, all four
+                                 pin watched (planted)                            copies
+FT11        2990c7a both         flat timing of R6 at SS, 9.9 ns shift input      FAIL: scan_en tree setup -1,558.0 ps
+                                 delay on ``scan_en`` (planted constraints)
+FT12        2990c7a both         flat timing of R6 at SS with the enable check    pass: enable tree setup +4,342.0 ps
+FT13        98087de both         flat timing of trial H8a, flow's parasitics      pass: setup +26.0 ps (SS), hold
+                                                                                  +7.7 ps (FF); interfaces at least
+                                                                                  77 ps inside their budgets
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -271,3 +294,6 @@ Records
 - Scan ECO and release 1.1: the scan check and its failing run on release
   1.0, the stage, the ECO'd slice's sign-off, the second slice draw, flat
   timing after both ECOs, release candidate R6 and its release runs.
+- Hold repair recovery and release 1.2: the hold margin's derivation, the
+  trials at global route and on the final layout, the checks seen to fail,
+  the mutant draws at the release bars, and release candidate R7.

@@ -56,8 +56,10 @@ reason = "scan chains and the scan_en buffer tree are built in layout, after syn
 [frozen]
 start = "$frozen_start"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["ctl_flags_q[0]$_DFF_P_", "ctl_flags_q[1]$_DFF_P_", "ctl_digits_q[0]$_DFF_P_", "ctl_digits_q[1]$_DFF_P_"]
-reason = "the scan ECO replaces the first ECO's four plain registers by scan flops of the same name on the slice's chains, and legalizing the wider cells moves each by at most 1.4 um"
+# Sign-off fails an except entry that matches no change, so the list names the registers that moved
+# in this build: in release 1.2's slice ctl_flags_q[0] kept its place (release 1.1 moved all four).
+except = ["ctl_flags_q[1]$_DFF_P_", "ctl_digits_q[0]$_DFF_P_", "ctl_digits_q[1]$_DFF_P_"]
+reason = "the scan ECO replaces the first ECO's four plain registers by scan flops of the same name on the slice's chains, and legalizing the wider cells moves three of them by at most 2.1 um; ctl_flags_q[0] keeps its place"
 
 # Column cycles of the bench's workload runs, random 32-bit ascending and descending signed,
 # held to the engine's target

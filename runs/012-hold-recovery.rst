@@ -175,3 +175,66 @@ slice bench's ``hold`` test, 92 by ``alternate``), which is the whole gap. This
 is sign-off's intended behaviour, not a fault, so no pending row stands for
 it; the release bars (85% and 70%) pass without the slice bench. A release
 mutants run was not repeated for this finding.
+
+Release candidate R7
+--------------------
+
+R7 is one ``make -j 2 signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 934a186 with an empty build folder, started at 22:31 UTC on a machine
+shared with the continuous-integration run CI10 and the analysis sessions
+below. Its layouts equal the trials': the slice of H4 and the engine of H8a
+(the same cell counts and flow slack at every level).
+
+========== ============== ================================================================
+Run        Configuration  Result
+========== ============== ================================================================
+S13        rse_slice      SIGNOFF PASS, 28 checks: setup +105 ps (SS), hold +7 ps (FF);
+                          cell area 3,263.4 um2, power 78.83 mW; mutants 96.7% / 90%
+ES5        rse_slice_eco  SIGNOFF FAIL, 28 of 29 checks passed: frozen failed on one item,
+                          "frozen.except names that match no change: ctl_flags_q[0]"
+========== ============== ================================================================
+
+ES5's one failure is the configuration's: the scan ECO legalized three of
+its four registers away from their places in the rebuilt slice, and the
+fourth kept its place, so an except entry matched nothing. Commit 4d9d35c
+names the three; ``signoff run --only frozen`` with it on R7's build passed
+(run FZ1, 7 of 7 items). Every other check of ES5 passed: setup +103 ps,
+hold +7 ps, cell area 3,265.4 um2, power 78.85 mW, mutants 96.7% / 90%.
+
+Cells added after placement repair
+----------------------------------
+
+``make hold_breakdown`` on R6's and R7's final layouts, with the script of
+commit 934a186 (both under the functional case analysis; the causes do not
+depend on it). Cells alive in the final layout, added after placement repair:
+
+======================== ========= ========= ========= ========= ========================
+Cause                    Slice R6  Slice R7  Top R6    Top R7    Engine with four slices
+                                                                 R6 / R7
+======================== ========= ========= ========= ========= ========================
+Scan hops (hold)         1,749     896       1,591     1,507     8,587 / 5,091
+``scan_en`` tree         1,227     0         37        0         4,945 / 0
+SRAM inputs (hold)       918       192       583       86        4,255 / 854
+Ports (hold)             297       430       419       259       1,607 / 1,979
+Logic paths (hold)       165       47        549       676       1,209 / 864
+Band crossings (hold)                        229       234       229 / 234
+Clock tree               496       284       347       532       2,331 / 1,668
+Other setup and slew     134       2         2,837     1,662     3,373 / 1,670
+Added                    4,986     1,851     6,592     4,956     26,536 / 12,360
+Removed                  219       3         3,097     1,553     3,973 / 1,565
+Net                      +4,767    +1,848    +3,495    +3,403    +22,563 / +10,795
+======================== ========= ========= ========= ========= ========================
+
+"Other setup and slew" is the setup and slew repair away from the ``scan_en``
+tree. The engine with its four slices routes at 118,006 cells (R6: 130,922)
+after 107,211 placed (108,359): 50,638 in the top and 16,842 in each slice.
+The ports' hold cells grew in the slice (297 to 430): with the SRAM inputs and
+the scan hops no longer padded, the input ports' paths to the registers beside
+the pins are the slice's largest remaining hold cost at 8 ps. What remains in
+the slice are hops between neighbouring flops of the chains (their clock-to-Q
+and a short wire under the 8 ps uncertainty and 8 ps margin), input ports'
+paths to their first register, and the SRAM inputs' 50 ps hold check.
+
+The layout pictures in ``runs/`` (``rse_slice_place.png``,
+``rse_slice_route.png``, ``rse_engine_place.png``, ``rse_engine_route.png``)
+are R7's placement repair and detailed route, drawn by ``flow/picture.tcl``.

@@ -5,6 +5,11 @@ source flow/slice/libraries.tcl
 open_stage repair
 source flow/clock_tree.tcl
 
+# Scan chains regrouped by clock leaf, now that the leaves exist (flow/scan_reorder.tcl)
+file mkdir $build/cts
+set chain_report $build/cts/scan_chains.rpt
+source flow/scan_reorder.tcl
+
 # Repair at both corners
 # Every repair keeps the functional case analysis (scan_en low), as sign-off's functional mode
 # does, so setup repair never sees the scan_en tree's paths at the 1 ns clock, and the tree is held

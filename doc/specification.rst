@@ -440,8 +440,13 @@ analysis lifted, from the ``scan_en`` port to every register and clock gate on
 ``clk`` of the engine and its four slices, at the 10 ns shift clock and the
 port's 4 ns shift budget (Layout flow, Flat timing); the 117 SE pins of the
 ``pclk`` chain are not timed there (review row H7). The scan shift simulation
-flushes every chain at both levels; the chains are stitched by location at the
-stitch stage and balanced by flop count, as before.
+flushes every chain at both levels. The chains are stitched by location at
+the stitch stage and balanced by flop count, as before, and once the clock tree
+exists each chain is regrouped by clock leaf, keeping its flops and its ends:
+in release candidate R7 761 of the slice's 763 padded hops ran between two
+leaves of the tree, and regrouped the slice's chains cross between leaves 394
+times instead of 4,128 and their hops take 54 hold cells instead of 896
+(trial H9).
 
 *Port budgets at the engine.* The engine's repairs behind the tree read a
 budget view of the slice. Up to release 1.1 it held every port to the 600 ps

@@ -194,6 +194,12 @@ ES5        rse_slice_eco  SIGNOFF FAIL, 28 of 29 checks passed: frozen failed on
                           "frozen.except names that match no change: ctl_flags_q[0]"
 ========== ============== ================================================================
 
+R7's engine sign-off (S14) was stopped at 23:44 UTC, after 23 of its checks
+had passed and none had failed (slack, electrical, drc, lvs, ir, gatesim and
+mutants among them), to make room for release candidate R8 with the chains
+regrouped by clock leaf; its ECO'd engine, flat timing and own checks were
+not run.
+
 ES5's one failure is the configuration's: the scan ECO legalized three of
 its four registers away from their places in the rebuilt slice, and the
 fourth kept its place, so an except entry matched nothing. Commit 4d9d35c
@@ -234,6 +240,64 @@ the pins are the slice's largest remaining hold cost at 8 ps. What remains in
 the slice are hops between neighbouring flops of the chains (their clock-to-Q
 and a short wire under the 8 ps uncertainty and 8 ps margin), input ports'
 paths to their first register, and the SRAM inputs' 50 ps hold check.
+
+Chains regrouped by clock leaf (trial H9)
+-----------------------------------------
+
+R7's slice still padded 763 scan hops, and 761 of them ran between two leaves
+of the clock tree (a session over R7's final slice; R6: 1,660 of 1,677). The
+stitch stage orders the chains before the tree exists, so the clock tree stage
+now regroups each chain by leaf (``flow/scan_reorder.tcl``). Trial H9, in the
+scratch build from H8a's:
+
+========================================== =============== ===============
+Figure                                     R7              H9
+========================================== =============== ===============
+hops between clock leaves, slice           4,128           394
+hops between clock leaves, top             4,443           425
+slice hold cells on scan hops              896             54
+slice cells routed                         16,842          16,113
+engine top cells routed                    50,638          49,995
+engine with four slices, routed            118,006         114,447
+added after placement repair               +10,795         +6,738
+flow setup at SS, slice / top (ps)         +99.9 / +26.0   +104.8 / +23.8
+flow hold at FF, slice / top (ps)          +7.7 / +9.3     +8.7 / +9.5
+========================================== =============== ===============
+
+On H9 the slice's scan check and scan shift flush passed, as did the engine's
+scan check and its flush of all 21 chains, slices' included; flat timing on
+the flow's parasitics passed at SS (setup +23.8 ps) and FF (hold +9.6 ps) with
+every interface at least 53 ps inside its budget and the enable tree at
++4,827.6 ps. The SRAM inputs' and ports' hold cells in the slice rose (192 to
+292 and 430 to 483), which the tree's and the repair's new placement of the
+hold buffers gives; they were not studied further.
+
+The margin on release 1.2's slice (run HG2)
+-------------------------------------------
+
+The same lists on R7's slice, with its sign-off FF parasitics and the
+functional case analysis: in the window of 8 to 14 ps at global route lay 626
+scan hops, whose largest loss to sign-off was 4.50 ps (final minimum 7.13 ps);
+no other kind of endpoint lay in the window. The margin that the derivation
+gives on R7 is 5 ps, under the 8 ps in force; it was not lowered further. The
+engine's lists and the flat term on R7 were not made, since R7's engine
+sign-off was stopped.
+
+Paths into and out of the SRAMs
+-------------------------------
+
+Worst slack of the slice's paths into and out of its macros, timed by
+``scripts/endpoint_slacks.tcl`` on the final layouts with sign-off's
+parasitics (not sign-off's own report):
+
+================================ ============ ============
+Slice, worst slack (ps)          R6           R7
+================================ ============ ============
+setup into the macros, SS        +83.5        +218.6
+setup out of the macros, SS      +155.5       +157.3
+hold into the macros, FF         +22.5        +15.0
+hold out of the macros, FF       over 400     over 400
+================================ ============ ============
 
 The layout pictures in ``runs/`` (``rse_slice_place.png``,
 ``rse_slice_route.png``, ``rse_engine_place.png``, ``rse_engine_route.png``)

@@ -56,6 +56,10 @@ H7a      (trial) rse_engine   final, extracted   -11.6     -88.3     +9.0      0
 H7b      (trial) rse_engine   final, extracted   -2.5      -7.4      +9.2      0        0         74.0%   50,377 (117,745 in all)
 H8a      98087de rse_engine   final, extracted   +26.0     0         +9.3      0        0         74.0%   50,638 (118,006 in all)
 H8b      (trial) rse_engine   final, extracted   -9.7      -48.3     +9.3      0        0         74.0%   50,586 (117,954 in all)
+R7       934a186 rse_slice    final, extracted   +99.9     0         +7.7      0        0         52.8%   16,842
+R7       934a186 rse_engine   final, extracted   +26.0     0         +9.3      0        0         74.0%   50,638 (118,006 in all)
+H9       4d2c378 rse_slice    final, extracted   +104.8    0         +8.7      0        0         52.6%   16,113
+H9       4d2c378 rse_engine   final, extracted   +23.8     0         +9.5      0        0         74.1%   49,995 (114,447 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -272,6 +276,21 @@ FT12        2990c7a both         flat timing of R6 at SS with the enable check  
 FT13        98087de both         flat timing of trial H8a, flow's parasitics      pass: setup +26.0 ps (SS), hold
                                                                                   +7.7 ps (FF); interfaces at least
                                                                                   77 ps inside their budgets
+CI10        f4d1406 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 15 s (machine shared
+                                                                                  with R7)
+S13         934a186 rse_slice    whole sign-off of R7 (``make -j 2 signoff``)     SIGNOFF PASS, 28 checks; setup
+                                                                                  +105 ps, hold +7 ps; 3,263.4 um2,
+                                                                                  78.83 mW
+ES5         934a186 slice ECO    whole sign-off of R7's ECO'd slice               SIGNOFF FAIL: frozen, one except
+                                                                                  entry matching no change; the other
+                                                                                  28 checks passed
+S14         934a186 rse_engine   whole sign-off of R7, stopped for R8             23 checks passed, none failed
+FZ1         4d9d35c slice ECO    ``signoff run --only frozen`` on R7's build      PASS, 7 of 7 items
+HG2         934a186 rse_slice    hold slack lists of R7 (grt estimate, final on   largest loss in the window 4.50 ps;
+                                 sign-off's FF parasitics)                        margin 5 ps by the derivation
+FT14        4d2c378 both         flat timing of trial H9, flow's parasitics       pass: setup +23.8 ps (SS), hold
+                                                                                  +9.6 ps (FF); interfaces at least
+                                                                                  53 ps inside their budgets
 =========== ======= ============ ================================================ =====================================
 
 Records

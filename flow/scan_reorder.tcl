@@ -6,7 +6,7 @@
 # leaves, and in release candidate R7's 761 of 763. Here each chain keeps its flops, its ends and
 # so its length and balance, and its flops are regrouped so that the flops of one leaf follow each
 # other: the leaves in the order of their flops' mean position in the chain, and the flops of a
-# leaf in their order in the chain. The caller sets chain_report, the file that lists every flop
+# leaf in their order in the chain; the last flop stays last. The caller sets chain_report, the file that lists every flop
 # with its new position.
 
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ proc reorder_driver {net} {
     return ""
 }
 
-# Loads of a net, through buffers and inverters (placement repair rebuffers some QN nets with
+# Loads of a net, through buffers, delay cells and inverters (placement repair rebuffers some QN nets with
 # inverter pairs), as {iterm parity ...}: parity 1 behind an odd number of inverters
 proc reorder_loads {net} {
     set loads {}
@@ -30,7 +30,7 @@ proc reorder_loads {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master_name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[regexp {^(BUF|INV|HB)} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master_name]}]]
                 continue
             }
@@ -51,6 +51,20 @@ proc reorder_next_si {net} {
     if {[llength $found] > 1} { error "scan reorder: [$net getName] feeds [llength $found] SI pins" }
     return [lindex $found 0]
 }
+
+# Every pin but the SI pins keeps its net: the function must not change.
+proc reorder_pin_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} continue
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+    }
+    return $nets
+}
+set reorder_nets_before [reorder_pin_nets $block]
 
 set reorder_report [open $chain_report w]
 puts $reorder_report [format "%-5s %-8s %-9s %s" chain position inverted flop]
@@ -75,35 +89,13 @@ foreach in_buffer [$block getInsts] {
         set net [[$flop findITerm QN] getNet]
     }
     if {[llength $order] == 0} { error "scan reorder: chain $chain holds no flop" }
-    # The pin on the last flop's QN net that leads to scan_out, through the port's driver and any
-    # buffer that placement repair put before the port
-    set out_input ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set reach [[$inst findITerm Y] getNet]
-        for {set depth 0} {$depth < 8 && $reach ne "NULL"} {incr depth} {
-            if {[lsearch -exact [$reach getBTerms] $out_bterm] >= 0} { set out_input $iterm; break }
-            set next ""
-            foreach load [$reach getITerms] {
-                if {![$load isOutputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
-                    set next [[[$load getInst] findITerm Y] getNet]
-                }
-            }
-            if {$next eq ""} break
-            set reach $next
-        }
-        if {$out_input ne ""} break
-    }
-    if {$out_input eq ""} {
-        error "scan reorder: chain $chain ends on [$net getName], which does not reach scan_out\[$chain\]"
-    }
-
-    # Leaves in the order of their flops' mean position, flops in their order within a leaf
+    # Leaves in the order of their flops' mean position, flops in their order within a leaf. The
+    # last flop stays last: its QN reaches scan_out through cells that repair may have shared with
+    # its functional loads, and moving them would change the function (run S15 of release
+    # candidate R8: two SRAM inputs).
     set positions {}
     set index 0
-    foreach flop $order {
+    foreach flop [lrange $order 0 end-1] {
         dict lappend positions [[$flop findITerm CLK] getNet] $index
         incr index
     }
@@ -115,6 +107,7 @@ foreach in_buffer [$block getInsts] {
     foreach entry [lsort -real -index 0 $leaves] {
         foreach position [dict get $positions [lindex $entry 1]] { lappend new_order [lindex $order $position] }
     }
+    lappend new_order [lindex $order end]
     if {[llength $new_order] != [llength $order]} { error "scan reorder: chain $chain lost flops" }
 
     # Rewiring: each SI from its new neighbour's QN, scan_out from the last
@@ -133,8 +126,6 @@ foreach in_buffer [$block getInsts] {
             [string map {\\ {}} [$flop getName]]]
         incr position
     }
-    $out_input disconnect
-    $out_input connect $previous_net
     set previous_leaf ""
     foreach flop $order {
         set leaf [[$flop findITerm CLK] getNet]
@@ -145,6 +136,10 @@ foreach in_buffer [$block getInsts] {
 }
 close $reorder_report
 if {$chains_done == 0} { error "scan reorder: no chain found" }
+
+if {[reorder_pin_nets $block] ne $reorder_nets_before} {
+    error "scan reorder: a pin other than SI changed its net"
+}
 
 # Buffers that only fed an SI pin before the regrouping now drive nothing.
 set removed 0

@@ -1,4 +1,4 @@
-include = ["signoff/rse_slice.limits.toml", "signoff/rse_slice.budgets.toml"]
+include = ["signoff/rse_slice.limits.toml", "signoff/rse_slice.budgets.toml", "$eco_slice/final/frozen_except.toml"]
 design = "designs/rse_slice_eco.json"
 
 # Synthesis of the patched RTL, the ECO'd slice and the layout it starts from (-D eco_build=... moves any)
@@ -56,10 +56,10 @@ reason = "scan chains and the scan_en buffer tree are built in layout, after syn
 [frozen]
 start = "$frozen_start"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-# Sign-off fails an except entry that matches no change, so the list names the registers that moved
-# in this build: in release 1.2's slice ctl_flags_q[0] kept its place (release 1.1 moved all four).
-except = ["ctl_flags_q[1]$_DFF_P_", "ctl_digits_q[0]$_DFF_P_", "ctl_digits_q[1]$_DFF_P_"]
-reason = "the scan ECO replaces the first ECO's four plain registers by scan flops of the same name on the slice's chains, and legalizing the wider cells moves three of them by at most 2.1 um; ctl_flags_q[0] keeps its place"
+# Sign-off fails an except entry that matches no change, and which of the four registers legalizing
+# moves depends on the slice they land in (release 1.1 moved all four, R7's slice three, R9's two), so
+# the except list is the scan ECO stage's: final/frozen_except.toml of the ECO'd slice, included above.
+reason = "the scan ECO replaces the first ECO's four plain registers by scan flops of the same name on the slice's chains; legalizing the wider cells moves some of them by at most about 2 um, and the stage lists those it moved"
 
 # Column cycles of the bench's workload runs, random 32-bit ascending and descending signed,
 # held to the engine's target

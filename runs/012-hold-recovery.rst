@@ -299,6 +299,60 @@ hold into the macros, FF         +22.5        +15.0
 hold out of the macros, FF       over 400     over 400
 ================================ ============ ============
 
+Release candidates R8 and R9
+----------------------------
+
+R8 was one ``make -j 2 signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 6bc6e91, with the chains regrouped by clock leaf. Its slice failed
+sign-off (run S15): equiv and rtl found two SRAM data inputs
+(``lane[1].u_lane.u_counters.u_macro/wdata_in[32]``,
+``bank[3].u_sram.u_macro/wd_in[0]``) on other nets than synthesis and the RTL
+give them, and gatesim, power and ir failed with them. The regrouping had
+moved, with the chain's last flop, the input of a cell on that flop's path to
+``scan_out`` which placement repair had shared with functional loads. R8 was
+stopped. Commit 5165534 keeps each chain's last flop last and makes the stage
+stop when any pin but an SI pin changes its net; a planted move of an SRAM
+input stopped it (run SR1, "a pin other than SI changed its net"), and the
+rebuilt slice passed sign-off's equiv and rtl (``--only equiv,rtl``), as did
+the rebuilt engine.
+
+R9 is the same in a clean clone of commit 5165534, started at 00:15 UTC:
+
+========== ============== ================================================================
+Run        Configuration  Result
+========== ============== ================================================================
+S16        rse_slice      SIGNOFF PASS, 28 checks: setup +109 ps (SS), hold +7 ps (FF);
+                          cell area 3,219.4 um2, power 78.85 mW; mutants 96.7% / 90%;
+                          drop 0.71%; 16,069 cells
+ES6        rse_slice_eco  frozen failed again on an except entry that matched no change
+                          (``ctl_digits_q[1]``): in R9's slice legalizing moved two of the
+                          four registers
+========== ============== ================================================================
+
+Since which registers move depends on the slice, the scan ECO stage now
+writes the list of those it moved, which the ECO'd slice's configuration
+includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt
+slice passed with it (run FZ2).
+
+The slice's power by group, on sign-off's own workload and corner (the same
+configuration and bench in both runs):
+
+==================== ============ ============
+Slice (mW)           S11 (R6)     S16 (R9)
+==================== ============ ============
+clock                2.729        2.182
+registers            3.026        3.053
+combinational        1.576        1.583
+macros               72.026       72.027
+total                79.357       78.845
+leakage (in total)   1.810        1.808
+cell area (um2)      3,487.1      3,219.4
+==================== ============ ============
+
+Almost all of the slice's power is its macros' (72.0 mW). The clock group
+falls by 0.55 mW and the other groups move by under 0.03 mW; the clock
+group's fall was not broken down by net.
+
 The layout pictures in ``runs/`` (``rse_slice_place.png``,
 ``rse_slice_route.png``, ``rse_engine_place.png``, ``rse_engine_route.png``)
-are R7's placement repair and detailed route, drawn by ``flow/picture.tcl``.
+are R9's placement repair and detailed route, drawn by ``flow/picture.tcl``.

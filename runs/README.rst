@@ -60,6 +60,8 @@ R7       934a186 rse_slice    final, extracted   +99.9     0         +7.7      0
 R7       934a186 rse_engine   final, extracted   +26.0     0         +9.3      0        0         74.0%   50,638 (118,006 in all)
 H9       4d2c378 rse_slice    final, extracted   +104.8    0         +8.7      0        0         52.6%   16,113
 H9       4d2c378 rse_engine   final, extracted   +23.8     0         +9.5      0        0         74.1%   49,995 (114,447 in all)
+R9       5165534 rse_slice    final, extracted   +103.4    0         +8.6      0        0         52.6%   16,069
+R9       5165534 rse_engine   final, extracted   -13.6     -27.2     +9.8      0        0         74.1%   49,144 (113,420 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -291,6 +293,18 @@ HG2         934a186 rse_slice    hold slack lists of R7 (grt estimate, final on 
 FT14        4d2c378 both         flat timing of trial H9, flow's parasitics       pass: setup +23.8 ps (SS), hold
                                                                                   +9.6 ps (FF); interfaces at least
                                                                                   53 ps inside their budgets
+S15         6bc6e91 rse_slice    whole sign-off of R8                             SIGNOFF FAIL: equiv, rtl, gatesim,
+                                                                                  power, ir (two SRAM inputs rewired)
+SR1         5165534 rse_slice    chain regrouping with a planted move of an SRAM  stops: "a pin other than SI changed
+                                 input                                            its net"
+S16         5165534 rse_slice    whole sign-off of R9                             SIGNOFF PASS, 28 checks; setup
+                                                                                  +109 ps, hold +7 ps; 3,219.4 um2,
+                                                                                  78.85 mW
+ES6         5165534 slice ECO    whole sign-off of R9's ECO'd slice               frozen fails on a stale except entry
+FZ2         c92596f slice ECO    ``signoff run --only frozen``, except list from  PASS, 7 of 7 items
+                                 the scan ECO stage, scratch build
+CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
+                                                                                  with R8)
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -329,6 +329,39 @@ ES6        rse_slice_eco  frozen failed again on an except entry that matched no
                           four registers
 ========== ============== ================================================================
 
+R9's engine (S17) failed sign-off on one item of one check: slack, "setup/func/SS:
+-0.000574 ns, u_prefix.high_scan[0][3][0] to u_prefix.word_total[12], 1 of
+24066 endpoints". Every other check that had finished by then passed. The
+flow's own timing of R9's engine gave -13.6 ps on the same path, and flat
+timing of the scratch build's copy of R9's layout on the flow's parasitics
+(FT15) failed at SS: setup -13.6 ps, and ``kb_rdata`` outputs of ``u_slice0``
+up to 20.7 ps over their 530 ps budget. With each slice port held to its
+interface's budget, the engine's global-route repair ended 37 to 48 ps short
+on slice ports, and the routed repair stopped after one round ("setup is too
+far from its target for new wires to pay"). Whether the engine closes under
+those budgets swings with the layout:
+
+======== =================================================== ============== ===============
+Trial    Engine repairs                                      Flow setup SS  Flat budgets
+======== =================================================== ============== ===============
+H3       ``*`` budget only                                   +28.0 ps       five interfaces
+                                                                            over, up to
+                                                                            33.6 ps
+H8a      per interface, routed repair aiming 20 ps           +26.0 ps       pass (77 ps)
+H9       as H8a, chains regrouped by leaf                    +23.8 ps       pass (53 ps)
+H10, R9  as H9, the chains' last flops kept last             -13.6 ps       fail (20.7 ps)
+H12      ``*`` budget only, with H10's netlist               +25.4 ps       fail (59.9 ps)
+H13      ``*`` budget at the tree and global route, per      +25.3 ps       fail (75.6 ps)
+         interface on routed wires
+======== =================================================== ============== ===============
+
+H10 differs from H9 only in where each of the slice's four chains puts its last
+flop, which changes the slice's layout a little, its views, and so the
+engine's synthesis and placement. A flow
+whose result moves this much with such a change is not closed; making the
+engine's closure under the interface budgets robust is the next step of
+release 1.2.
+
 Since which registers move depends on the slice, the scan ECO stage now
 writes the list of those it moved, which the ECO'd slice's configuration
 includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt

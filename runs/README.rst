@@ -303,6 +303,14 @@ S16         5165534 rse_slice    whole sign-off of R9                           
 ES6         5165534 slice ECO    whole sign-off of R9's ECO'd slice               frozen fails on a stale except entry
 FZ2         c92596f slice ECO    ``signoff run --only frozen``, except list from  PASS, 7 of 7 items
                                  the scan ECO stage, scratch build
+S17         5165534 rse_engine   whole sign-off of R9                             slack fails: one endpoint, -0.57 ps
+                                                                                  (prefix sum)
+FT15        5165534 both         flat timing of R9's layout (scratch build),      FAIL at SS: setup -13.6 ps;
+                                 flow's parasitics                                ``kb_rdata`` up to 20.7 ps over
+H12         (trial) rse_engine   ``*`` budget view only, H10's netlist            setup +25.4 ps; flat budgets fail
+                                                                                  (59.9 ps)
+H13         (trial) rse_engine   ``*`` view at tree and global route, per         setup +25.3 ps; flat budgets fail
+                                 interface on routed wires                        (75.6 ps)
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 =========== ======= ============ ================================================ =====================================

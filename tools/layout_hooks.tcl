@@ -25,3 +25,9 @@ proc hook_routing_faults {} {
     set faults [check_wiring]
     return [list $markers $faults]
 }
+
+# Effort of the repairs that follow in the session (normal or high): high takes longer and closes
+# more of the paths that sit right at their targets.
+proc hook_repair_effort {level} {
+    set_effort $level
+}

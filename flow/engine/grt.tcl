@@ -4,6 +4,10 @@ set lib_corners {SS FF}
 set budget_view 1
 set ::clock_tree_built 1
 source flow/engine/libraries.tcl
+# High effort: held to the slice interfaces' budgets, the repairs at normal effort ended global route
+# 37 to 48 ps short on slice ports and left the prefix sum 13.6 ps short after routing (R9); at high
+# effort global route ended +11.4 ps and the final layout +32.6 ps (trial H14b).
+hook_repair_effort high
 open_stage cts {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 

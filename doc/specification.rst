@@ -456,11 +456,16 @@ was that one. Re-laid out with the new margin and tree, the top drifted past
 five interfaces' budgets by up to 33.6 ps in flat timing (review row H1). The
 view now holds each port to its interface's budget, as sign-off of the slice
 and flat timing take it (``flow/budget_view.py``), with 10 ps kept in hand on
-each side, and the budgets file is unchanged. Held so, the repair at global
-route ends short on a few slice ports (45.9 ps in trial H5), which the
-engine's repair on routed, extracted wires closes; it aims 20 ps above setup
-in five rounds (trial H8: +26.0 ps at SS after extraction, every interface at
-least 77 ps inside its budget in flat timing on the flow's parasitics).
+each side, and the budgets file is unchanged. Held so at the repairs' normal
+effort, global route ended 37 to 48 ps short on slice ports, and whether the
+routed repair then closed swung with the layout (trials H5 to H10: -13.6 to
++26.0 ps after extraction). The engine's repairs at the clock tree, global
+route and on routed wires therefore run at high effort, with no margin kept in
+hand in the view beyond the budgets, and the routed repair aims 20 ps above
+setup in five rounds: global route then ended +11.4 ps, the final layout
++32.6 ps at SS, and every interface at least 74.9 ps inside its budget in flat
+timing on the flow's parasitics (trial H14b; sign-off's slack check alone:
++39.6 ps, run SL1).
 
 *SRAM clock latency.* Release 1.1 held the SRAM clock pins off the tree and
 hung each on a copy of its nearest leaf buffer, placed at the pin. That copy

@@ -362,6 +362,34 @@ whose result moves this much with such a change is not closed; making the
 engine's closure under the interface budgets robust is the next step of
 release 1.2.
 
+Engine closure at high effort (trials H14a and H14b)
+----------------------------------------------------
+
+Global route had ended 37 to 48 ps short on the slice ports at the repairs'
+normal effort, and the routed repair then stopped short. Run at high effort
+(the router's effort setting, through ``hook_repair_effort``) at the clock
+tree, global route and the routed repair, from R9's slice and netlist:
+
+========= ============================ ============ ============ ============ ===============
+Trial     Budget view margin           Global route Routed view  Final setup  Flat budgets
+                                       end (ps)     end (ps)     SS (ps)
+========= ============================ ============ ============ ============ ===============
+H10, R9   10 ps, normal effort         -48.7        -94.1        -13.6        fail (20.7 ps)
+H14a      10 ps, high effort           -0.4         -3.9         +37.6        pass (64.4 ps)
+H14b      none, high effort (kept)     +11.4        +15.1        +32.6        pass (74.9 ps)
+========= ============================ ============ ============ ============ ===============
+
+H14b's engine top routes at 50,476 cells (114,752 with four of R9's slices,
++6,360 after placement repair); hold at FF +10.4 ps; no electrical miss,
+the ``scan_en`` tree's included. Sign-off's slack and electrical checks alone
+on H14b (run SL1, ``signoff run --only slack,electrical``) passed: setup
++39.6 ps at SS, hold +10.3 ps at FF, setup in shift mode +589 ps. At high
+effort the clock tree stage's setup repair rebuilt more logic (7,106 cells
+added and 5,126 synthesized cells removed), so the top's cause table at the
+final layout reads: SRAM inputs 116, scan hops 81, ports 512, logic paths 137,
+clock tree 330, other setup and slew 7,270; added 8,446, removed 6,386, net
++2,060.
+
 Since which registers move depends on the slice, the scan ECO stage now
 writes the list of those it moved, which the ECO'd slice's configuration
 includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt

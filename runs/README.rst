@@ -62,6 +62,8 @@ H9       4d2c378 rse_slice    final, extracted   +104.8    0         +8.7      0
 H9       4d2c378 rse_engine   final, extracted   +23.8     0         +9.5      0        0         74.1%   49,995 (114,447 in all)
 R9       5165534 rse_slice    final, extracted   +103.4    0         +8.6      0        0         52.6%   16,069
 R9       5165534 rse_engine   final, extracted   -13.6     -27.2     +9.8      0        0         74.1%   49,144 (113,420 in all)
+H14a     (trial) rse_engine   final, extracted   +37.6     0         +10.3     0        0         74.0%   52,001 (116,277 in all)
+H14b     630c3a4 rse_engine   final, extracted   +32.6     0         +10.4     0        0         73.9%   50,476 (114,752 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -311,6 +313,8 @@ H12         (trial) rse_engine   ``*`` budget view only, H10's netlist          
                                                                                   (59.9 ps)
 H13         (trial) rse_engine   ``*`` view at tree and global route, per         setup +25.3 ps; flat budgets fail
                                  interface on routed wires                        (75.6 ps)
+SL1         630c3a4 rse_engine   ``signoff run --only slack,electrical`` on       PASS: setup +39.6 ps (SS), hold
+                                 trial H14b                                       +10.3 ps (FF); electrical 13 of 13
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 =========== ======= ============ ================================================ =====================================

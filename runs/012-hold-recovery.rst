@@ -390,6 +390,31 @@ final layout reads: SRAM inputs 116, scan hops 81, ports 512, logic paths 137,
 clock tree 330, other setup and slew 7,270; added 8,446, removed 6,386, net
 +2,060.
 
+Sign-off's placement and power checks alone on H14b (run PW1, ``--only
+placement,power``, with R9's slice sign-off folder beside it) give the
+engine's cell area and the top's own power by group, on sign-off's own
+workload:
+
+========================== ============ ============
+Engine top                 S12 (R6)     PW1 (H14b)
+========================== ============ ============
+cell area (um2)            7,996.8      7,768.3
+clock (mW)                 5.793        5.537
+registers (mW)             14.279       14.291
+combinational (mW)         8.582        7.647
+top's own total (mW)       28.654       27.475
+macros (mW)                335.077      17.648
+========================== ============ ============
+
+In S12 the macros' figure holds the four slices at their own sign-off power
+(4 x 79.36 mW) and the staging macros; PW1 charged the slices only what their
+views state ("the power of fakeram7_256x256, rse_slice is only what Liberty and
+power.macro_mw state"), so its macros' figure and total (45.1 mW) are not
+comparable, and the engine's whole ``power_mw`` against release 1.1's
+363.73 mW waits for a whole run. With each slice at S16's 78.85 mW it would
+come to about 1.2 mW (top) and 2.0 mW (slices) under release 1.1's; that sum
+is an estimate from two runs, not a sign-off figure.
+
 Since which registers move depends on the slice, the scan ECO stage now
 writes the list of those it moved, which the ECO'd slice's configuration
 includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt

@@ -315,8 +315,12 @@ H13         (trial) rse_engine   ``*`` view at tree and global route, per       
                                  interface on routed wires                        (75.6 ps)
 SL1         630c3a4 rse_engine   ``signoff run --only slack,electrical`` on       PASS: setup +39.6 ps (SS), hold
                                  trial H14b                                       +10.3 ps (FF); electrical 13 of 13
+PW1         630c3a4 rse_engine   ``signoff run --only placement,power`` on trial  PASS; cell area 7,768.3 um2; top's
+                                 H14b                                             own power 27.48 mW (slices not
+                                                                                  charged in this run)
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
+CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -337,8 +337,8 @@ timing of the scratch build's copy of R9's layout on the flow's parasitics
 (FT15) failed at SS: setup -13.6 ps, and ``kb_rdata`` outputs of ``u_slice0``
 up to 20.7 ps over their 530 ps budget. With each slice port held to its
 interface's budget, the engine's global-route repair ended 37 to 48 ps short
-on slice ports, and the routed repair stopped after one round ("setup is too
-far from its target for new wires to pay"). Whether the engine closes under
+on slice ports, and the routed repair stopped after one round, judging the
+miss too large for rerouting to close. Whether the engine closes under
 those budgets swings with the layout:
 
 ======== =================================================== ============== ===============

@@ -415,6 +415,18 @@ comparable, and the engine's whole ``power_mw`` against release 1.1's
 come to about 1.2 mW (top) and 2.0 mW (slices) under release 1.1's; that sum
 is an estimate from two runs, not a sign-off figure.
 
+On the same layouts, flat timing on sign-off's parasitics (run FT16: the
+slice's from ``signoff run --only parasitics`` on R9's slice, the engine's from
+SL1) passed at SS (setup +39.7 ps) and FF (hold +10.1 ps) in both modes, every
+interface at least 74.2 ps inside its budget and the ``scan_en`` tree's
+paths at +4,940.5 ps (setup) and +313.5 ps (hold) in shift mode. The own
+checks on them (run OC9): the scan shift flush of all 4 slice chains and all
+21 engine chains, the scan check at both levels (5,859 flops on 4 chains;
+10,880 on 5 chains and the 20 listed synchronizer flops kept off), and the
+four-state reset check of the RTL and the netlist passed; check_targets passed
+every target but the slice's utilization (52.56%) and the drop sum, which it
+could not judge without the engine's whole sign-off.
+
 Since which registers move depends on the slice, the scan ECO stage now
 writes the list of those it moved, which the ECO'd slice's configuration
 includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt

@@ -318,6 +318,13 @@ SL1         630c3a4 rse_engine   ``signoff run --only slack,electrical`` on     
 PW1         630c3a4 rse_engine   ``signoff run --only placement,power`` on trial  PASS; cell area 7,768.3 um2; top's
                                  H14b                                             own power 27.48 mW (slices not
                                                                                   charged in this run)
+FT16        630c3a4 both         flat timing of H14b on sign-off's parasitics     pass: setup +39.7 ps (SS), hold
+                                                                                  +10.1 ps (FF); interfaces at least
+                                                                                  74.2 ps inside their budgets
+OC9         630c3a4 both         own checks of H14b                               scan flush, scan check, reset check
+                                                                                  pass; check_targets: slice
+                                                                                  utilization 52.56% fails, drop not
+                                                                                  judged (no whole engine run)
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s

@@ -430,7 +430,12 @@ could not judge without the engine's whole sign-off.
 Since which registers move depends on the slice, the scan ECO stage now
 writes the list of those it moved, which the ECO'd slice's configuration
 includes (commit c92596f); ``--only frozen`` on the scratch build's rebuilt
-slice passed with it (run FZ2).
+slice passed with it (run FZ2). A whole sign-off of that ECO'd slice (run
+ES7, commit b5ba774's configuration, scratch build, without ``--record``)
+passed 29 checks, frozen among them (7 of 7 items), and failed only
+``record``, whose figures are release 1.1's until a ``--record`` run renews
+them: cell area 3,221.8 against 3,489.4 um2, setup +105.1 against +61.2 ps,
+wire 192,480 against 180,130 um. Hold +8.2 ps, power 78.87 mW.
 
 The slice's power by group, on sign-off's own workload and corner (the same
 configuration and bench in both runs):

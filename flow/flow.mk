@@ -281,8 +281,9 @@ flat_timing:
 	exit $$status
 
 # Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)
-# One engine run at a time, because each needs about 30 GB: the slice's run while the engine is
-# built, the ECO'd slice's beside the engine's, and the ECO'd engine's after both. Every check runs even
+# The slice's run while the engine is built, the ECO'd slice's beside the engine's, and the ECO'd
+# engine's as soon as the ECO'd slice's is done, beside the engine's: two engine runs of ENGINE_JOBS
+# threads fit in memory side by side, as make release runs them; a third does not. Every check runs even
 # where one before it fails; each run's exit status is kept, and the target fails at the end if
 # any failed. SIGNOFF OPEN (every miss listed as pending) exits 0. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, to be committed after a change that moves figures.
@@ -309,12 +310,12 @@ signoff_slice_eco_run: eco_slice engine_gds
 	signoff run signoff/rse_slice_eco.toml -j $(JOBS) $(ECO_SLICE_VARS) $(SIGNOFF_ARGS) --out $(ECO_SLICE_SIGNOFF); \
 	echo $$? > $(SIGNOFF_STATUS)/rse_slice_eco
 
-signoff_engine_eco_run: eco_engine_gds eco_abstract signoff_slice_eco_run signoff_engine_run
+signoff_engine_eco_run: eco_engine_gds eco_abstract signoff_slice_eco_run
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF); \
 	echo $$? > $(SIGNOFF_STATUS)/rse_engine_eco
 
-signoff: signoff_engine_eco_run
+signoff: signoff_engine_run signoff_engine_eco_run
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \

@@ -435,7 +435,12 @@ case analysis of both modes holds the tree constant, so neither the flow's
 electrical reports nor sign-off's give its slew: each final stage times it
 once more with ``scan_en`` free into ``final/electrical_scan_en.rpt``, and the
 project's target check fails on any slew, capacitance or fanout miss there
-(review row H4). Flat timing times the tree in shift mode, with the case
+(review row H4). The same check traces the tree on each level's final
+netlist (target ``enable_tree``): the port drives one root, each buffer of the
+stitch drives only the level below within the fanouts above, the leaves only
+SE and slice ``scan_en`` pins, every such pin hangs on a leaf, and no other pin
+or buffer touches the tree; a repair that rebuilt or tapped it fails there.
+Flat timing times the tree in shift mode, with the case
 analysis lifted, from the ``scan_en`` port to every register and clock gate on
 ``clk`` of the engine and its four slices, at the 10 ns shift clock and the
 port's 4 ns shift budget (Layout flow, Flat timing); the 117 SE pins of the

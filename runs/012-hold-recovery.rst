@@ -154,6 +154,13 @@ FT11    flat timing of R6 at SS with a planted copy of the            FAIL: scan
 FT12    flat timing of R6 at SS with the enable check                 PASS: setup +4,342.0 ps, hold +66.9 ps
                                                                       at the enable tree's ends on ``clk``
 H4      check_targets' enable_electrical on trial H4                  FAIL: six misses at the engine
+CT2     check_targets' enable_tree on R6's final netlists (placement  FAIL: slice 6,051 of 6,051 enable pins
+        rebuilt the tree, release 1.1)                                not on a leaf, 100 stitch buffers
+                                                                      outside the tree; engine root
+                                                                      BUFx2, 10,886 of 10,886 pins off
+CT3     check_targets' enable_tree on trial H14b (R9's slice, the     PASS: slice 6,051 pins, 293 buffers
+        final flow's engine)                                          in 4 levels; engine 10,886 pins, 600
+                                                                      buffers in 7 levels; no fault
 ======= ============================================================= ==========================================
 
 FT10 is the failing run of the branch that release 1.1 left unseen: a watched

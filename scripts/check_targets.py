@@ -108,6 +108,35 @@ def read_netlist_cells(path):
     return cells
 
 
+def read_netlist_connections(path):
+    """Instances of a single-module netlist as (name, cell, {pin: net}), and the nets named in assigns."""
+    text = Path(path).read_text()
+    if text.count("endmodule") != 1:
+        raise Unreadable(f"{path} holds {text.count('endmodule')} modules, expected one")
+    body = text[text.index(";") + 1:text.index("endmodule")]
+    instances = []
+    assigned = set()
+    for statement in body.split(";"):
+        words = statement.split(None, 2)
+        if not words or words[0] in ("input", "output", "inout", "wire", "supply0", "supply1"):
+            continue
+        if words[0] == "assign":
+            assigned.update(re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", statement.strip()[len("assign"):]))
+            continue
+        match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise Unreadable(f"{path}: unparsed statement {' '.join(statement.split())[:80]}")
+        cell, name, pins = match.groups()
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
+            if net:
+                connections[pin] = net
+        instances.append((name.lstrip("\\"), cell, connections))
+    if not instances:
+        raise Unreadable(f"no instances in {path}")
+    return instances, assigned
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -393,6 +422,76 @@ def main():
         checks.result("enable_electrical", total == 0,
                       f"slew, capacitance and fanout misses with scan_en free: {', '.join(texts)}")
 
+    # The scan_en tree of each level as the stitch built it, on the final netlist
+    # The port drives one BUFx12f root; each buffer scan_en_buffer_L_I drives only the A pins of
+    # level L-1 (at most eight), and level 0 (BUFx4, at most 24) only SE pins of scan flops and clock
+    # gates and the slices' scan_en pins. Every such pin hangs on a leaf, no other pin on any net of
+    # the tree, and no buffer stands outside it: a repair that rebuilt or tapped the tree fails here.
+    def enable_tree_of(name, netlist):
+        instances, assigned = read_netlist_connections(netlist)
+        pattern = re.compile(r"^scan_en_buffer_(\d+)_(\d+)$")
+        buffers = {}
+        loads = {}
+        for instance, cell, connections in instances:
+            match = pattern.match(instance)
+            if match:
+                buffers[instance] = (int(match.group(1)), cell, connections)
+            for pin, net in connections.items():
+                loads.setdefault(net, []).append((instance, cell, pin))
+        faults = []
+        if not buffers:
+            raise Unreadable(f"{netlist}: no scan_en_buffer_* cells")
+        top = max(level for level, _, _ in buffers.values())
+        sink_pins = [(instance, pin) for instance, cell, connections in instances for pin in connections
+                     if (re.match(r"^(SDF|ICG)", cell) and pin == "SE") or (cell == "rse_slice" and pin == "scan_en")]
+        reached = set()
+        seen = set()
+        pending = [("scan_en", top + 1)]
+        while pending:
+            net, level = pending.pop()
+            if net in assigned:
+                faults.append(f"net {net} is named in an assign")
+            children = [entry for entry in loads.get(net, [])
+                        if not (entry[0] in buffers and entry[2] == "Y" and net != "scan_en")]
+            limit = 1 if level == top + 1 else (24 if level == 0 else 8)
+            if len(children) > limit:
+                faults.append(f"net {net} of level {level} has {len(children)} loads (at most {limit})")
+            for instance, cell, pin in children:
+                if level > 0 and instance in buffers and pin == "A" and buffers[instance][0] == level - 1:
+                    child_level, child_cell, connections = buffers[instance]
+                    wanted = "BUFx4_ASAP7_75t_R" if child_level == 0 else "BUFx12f_ASAP7_75t_R"
+                    if child_cell != wanted:
+                        faults.append(f"{instance} is {child_cell}, not {wanted}")
+                    if instance in seen:
+                        faults.append(f"{instance} is reached twice")
+                    seen.add(instance)
+                    if "Y" not in connections:
+                        faults.append(f"{instance} drives nothing")
+                    else:
+                        pending.append((connections["Y"], child_level))
+                elif level == 0 and (instance, pin) in set(sink_pins):
+                    reached.add((instance, pin))
+                else:
+                    faults.append(f"{instance}/{pin} ({cell}) on {net} of level {level}")
+        outside = sorted(set(buffers) - seen)
+        if outside:
+            faults.append(f"{len(outside)} scan_en buffers outside the tree, such as {outside[0]}")
+        missed = [f"{instance}/{pin}" for instance, pin in sink_pins if (instance, pin) not in reached]
+        if missed:
+            faults.append(f"{len(missed)} of {len(sink_pins)} enable pins not on a leaf, such as {missed[0]}")
+        for fault in faults[:8]:
+            print(f"check_targets: enable_tree {name}: {fault}")
+        state.setdefault("enable_tree", []).append(
+            (name, len(faults), f"{name} {len(sink_pins)} pins, {len(seen)} buffers in {top + 1} levels, "
+                                f"{len(faults)} faults"))
+
+    def enable_tree():
+        enable_tree_of("slice", slice_build / "final" / "rse_slice.v")
+        enable_tree_of("engine", engine_build / "final" / "rse_engine.v")
+        rows = state["enable_tree"]
+        checks.result("enable_tree", all(count == 0 for _, count, _ in rows),
+                      "scan_en tree as stitched: " + ", ".join(text for _, _, text in rows))
+
     checks.run("slice_utilization", utilization)
     checks.run("engine_outline", outline)
     checks.run("slice_channels", channels)
@@ -404,6 +503,7 @@ def main():
     checks.run("routed_cells", routed_cells)
     checks.run("sram_clock", sram_clock)
     checks.run("enable_electrical", enable_electrical)
+    checks.run("enable_tree", enable_tree)
 
     unknown = [name for name in checks.only if name not in checks.ran]
     if unknown:

@@ -290,6 +290,44 @@ gives on R7 is 5 ps, under the 8 ps in force; it was not lowered further. The
 engine's lists and the flat term on R7 were not made, since R7's engine
 sign-off was stopped.
 
+The margin on release 1.2's layouts (run HG3)
+---------------------------------------------
+
+The same lists on release candidate R10's layouts (commit 6473b0a; its slice
+and engine are byte for byte R9's slice and trial H14b's engine), with the
+slice's sign-off FF parasitics of R10 and the engine's of SL1, and flat timing
+at FF on those parasitics with ``FLAT_HOLD_LIST=1`` (both modes):
+
+.. code-block:: text
+
+   rse_slice: hold at FF, global-route estimate against the final layout
+   kind               pins  max loss | in window  max loss final min
+   data               4215     10.26 |         0         -         -
+   data from port      453     17.93 |         0         -         -
+   port                210     23.30 |         0         -         -
+   scan_in            5859     10.03 |         2      1.03     11.80
+   sram                497     28.77 |         0         -         -
+   largest loss in the window [8, 14) ps: 1.03 ps (scan_in, lane[0].u_lane.u_inflight.entry[9].key[6]$_DFF_P_/SI)
+   largest loss inside the engine, endpoints under 25 ps alone: 2.57 ps (u_slice3/kb_rdata[115]$_DFFE_PP_/SI, 11948 endpoints compared)
+   hold margin: 4 ps
+
+   rse_engine: hold at FF, global-route estimate against the final layout
+   kind               pins  max loss | in window  max loss final min
+   data               8393     25.25 |         0         -         -
+   data from port      220     13.37 |        17      0.60     10.13
+   port                148     21.23 |         0         -         -
+   scan_in           10877     24.03 |         6     -0.11     10.46
+   slice               145     28.93 |         0         -         -
+   sram                507     29.57 |         0         -         -
+   largest loss in the window [7, 13) ps: 0.60 ps (data from port, u_frontend.u_apb_regs.word[2]$_DFFE_PP_/D)
+   largest loss inside the engine, endpoints under 25 ps alone: 0.00 ps (u_sequencer.streaming$_SDFF_PP0_/SI, 3770 endpoints compared)
+   hold margin: 1 ps
+
+The flat term on release 1.2 is 2.57 ps for the slice (0.03 ps on R6) and
+none for the engine. The derivation gives 4 ps and 1 ps, under the 8 ps and
+7 ps in force; the margins were not lowered in this release. Flat hold at FF
+on these parasitics was +10.1 ps in both modes.
+
 Paths into and out of the SRAMs
 -------------------------------
 

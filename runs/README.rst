@@ -328,6 +328,8 @@ OC9         630c3a4 both         own checks of H14b                             
 ES7         b5ba774 slice ECO    whole sign-off of the final flow's ECO'd slice   29 checks pass; record fails (release
                                  (scratch build, no ``--record``)                 1.1's figures): area 3,221.8 um2,
                                                                                   setup +105.1 ps, hold +8.2 ps
+HG3         6473b0a both         hold slack lists of R10 (grt estimate, final on  margin derived 4 ps (slice, flat term
+                                 sign-off's FF parasitics, flat FF lists)         2.57 ps), 1 ps (engine); 8 and 7 kept
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s

@@ -440,9 +440,11 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - minor
      - The flat enable check leaves the ``pclk`` chain's 117 SE pins untimed,
        and took its first path without sorting by slack.
-     - Paths are sorted by slack. The ``pclk`` SE pins stay untimed by this
-       check, written down in the flow's README and the specification.
-     - Trial flat timing runs of H4; open for the ``pclk`` pins.
+     - Paths are sorted by slack. The ``pclk`` SE pins are timed against
+       ``pclk`` with the port's 4 ns budget, the ``clk`` launch into them set
+       aside for this check alone.
+     - Trial flat timing runs of H4; FT17 (pclk pins on R10's layouts) and
+       FT18 (planted 4.4 ns ``pclk``, fails).
    * - H8
      - minor
      - The specification predicted that setup into the SRAMs would lose about

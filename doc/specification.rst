@@ -443,8 +443,8 @@ or buffer touches the tree; a repair that rebuilt or tapped it fails there.
 Flat timing times the tree in shift mode, with the case
 analysis lifted, from the ``scan_en`` port to every register and clock gate on
 ``clk`` of the engine and its four slices, at the 10 ns shift clock and the
-port's 4 ns shift budget (Layout flow, Flat timing); the 117 SE pins of the
-``pclk`` chain are not timed there (review row H7). The scan shift simulation
+port's 4 ns shift budget (Layout flow, Flat timing), and the 117 SE pins of
+the ``pclk`` chain against ``pclk`` with the same budget (review row H7). The scan shift simulation
 flushes every chain at both levels. The chains are stitched by location at
 the stitch stage and balanced by flop count, as before, and once the clock tree
 exists each chain is regrouped by clock leaf, keeping its flops and its ends:

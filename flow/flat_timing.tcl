@@ -9,6 +9,8 @@ set engine_netlist $env(FLAT_ENGINE_NETLIST)
 set engine_spef $env(FLAT_ENGINE_SPEF)
 set budget_file $env(FLAT_BUDGETS)
 set modes {func shift}
+# scan_en's input budget in shift mode, as the constraints give it on clk
+set enable_budget_ps 4000
 # A planted copy of the constraints may stand in (FLAT_CONSTRAINTS_DIR), to see a check fail.
 set constraints_dir constraints
 if {[info exists env(FLAT_CONSTRAINTS_DIR)] && $env(FLAT_CONSTRAINTS_DIR) ne ""} { set constraints_dir $env(FLAT_CONSTRAINTS_DIR) }
@@ -253,10 +255,13 @@ foreach mode $modes {
     # Sign-off holds scan_en constant in both modes, so it never times the scan_en tree. Here the
     # case analysis is lifted in shift mode, and every path from the scan_en port to a register or
     # clock gate on clk (the SE pins in the top and all four slices) is timed at the 10 ns shift
-    # clock with the port's shift budget. Paths into the pclk registers (the APB side's chain) are
-    # not timed here: scan_en is a clk-side port, so they are crossings, which the constraints
-    # bound at 1 ns from the launching register, and a port has none. The case analysis then stands
-    # again for the budgets below.
+    # clock with the port's shift budget. The SE pins of the pclk registers (the APB side's chain)
+    # are crossings from scan_en's clock, which the constraints bound at 1 ns between registers
+    # and which no tester shift can meet from a port 4 ns into the cycle; the tester drives
+    # scan_en alike against both shift clocks, so those pins are timed against pclk instead, with
+    # the same 4 ns budget counted from pclk's mean arrival at the top's registers, and the clk
+    # launch into them is set aside for this check alone. The case analysis then stands again,
+    # and the check's own delay and exception are removed, for the budgets below.
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
         set enable_report [open $report_dir/enable.rpt w]
@@ -271,8 +276,36 @@ foreach mode $modes {
             puts $enable_report [format "%s %.1f ps at %s" $name $slack [get_full_name [$path pin]]]
             if {$slack < 0} { lappend failures [format "shift %s: scan_en tree %s slack %.1f ps" $corner $name $slack] }
         }
-        close $enable_report
         report_checks -from [get_ports scan_en] -to [get_clocks clk] -path_delay max -digits 1 > $report_dir/enable_setup.rpt
+        set pclk_enable_pins {}
+        foreach pin [get_pins -quiet -of_objects [all_registers -clock pclk]] {
+            if {[get_property $pin lib_pin_name] eq "SE"} { lappend pclk_enable_pins $pin }
+        }
+        if {[llength $pclk_enable_pins] == 0} {
+            lappend failures "shift $corner: no SE pin of a pclk register found"
+        } else {
+            set apb_side [at_mean_arrival pclk]
+            set_input_delay {*}$apb_side -max $enable_budget_ps -add_delay [get_ports scan_en]
+            set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
+            set_false_path -from [get_clocks clk] -to $pclk_enable_pins
+            foreach side {max min} name {setup hold} {
+                set paths [find_timing_paths -from [get_ports scan_en] -to $pclk_enable_pins -path_delay $side \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+                if {[llength $paths] != [llength $pclk_enable_pins]} {
+                    lappend failures "shift $corner: [llength $paths] of [llength $pclk_enable_pins] pclk SE pins timed for $name"
+                    puts $enable_report "pclk $name [llength $paths] of [llength $pclk_enable_pins] pins timed"
+                    continue
+                }
+                set path [lindex $paths 0]
+                set slack [sta::time_sta_ui [$path slack]]
+                puts $enable_report [format "pclk %s %.1f ps at %s (%d pins)" $name $slack [get_full_name [$path pin]] [llength $paths]]
+                if {$slack < 0} { lappend failures [format "shift %s: scan_en tree to pclk %s slack %.1f ps" $corner $name $slack] }
+            }
+            report_checks -from [get_ports scan_en] -to $pclk_enable_pins -path_delay max -digits 1 > $report_dir/enable_setup_pclk.rpt
+            unset_path_exceptions -from [get_clocks clk] -to $pclk_enable_pins
+            unset_input_delay -clock [get_clocks pclk] [get_ports scan_en]
+        }
+        close $enable_report
         set_case_analysis 1 [get_ports scan_en]
     }
 

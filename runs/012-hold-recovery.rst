@@ -154,6 +154,12 @@ FT11    flat timing of R6 at SS with a planted copy of the            FAIL: scan
 FT12    flat timing of R6 at SS with the enable check                 PASS: setup +4,342.0 ps, hold +66.9 ps
                                                                       at the enable tree's ends on ``clk``
 H4      check_targets' enable_electrical on trial H4                  FAIL: six misses at the engine
+FT17    flat timing of R10's layouts (sign-off parasitics of R10's   PASS at SS and FF; ``pclk`` SE pins: 117
+        slice and SL1's engine) with the ``pclk`` enable check       timed, setup +5,410.7 / +5,643.0 ps,
+                                                                      hold +375.0 / +224.1 ps (SS / FF);
+                                                                      every other report as FT16
+FT18    FT17 at SS with a planted copy of the constraints: ``pclk``  FAIL: scan_en tree to pclk setup slack
+        at 4.4 ns in shift mode                                       -189.3 ps (and shift setup WNS)
 CT2     check_targets' enable_tree on R6's final netlists (placement  FAIL: slice 6,051 of 6,051 enable pins
         rebuilt the tree, release 1.1)                                not on a leaf, 100 stitch buffers
                                                                       outside the tree; engine root

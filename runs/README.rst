@@ -330,6 +330,10 @@ ES7         b5ba774 slice ECO    whole sign-off of the final flow's ECO'd slice 
                                                                                   setup +105.1 ps, hold +8.2 ps
 HG3         6473b0a both         hold slack lists of R10 (grt estimate, final on  margin derived 4 ps (slice, flat term
                                  sign-off's FF parasitics, flat FF lists)         2.57 ps), 1 ps (engine); 8 and 7 kept
+FT17        7584bf9 both         flat timing of R10's layouts with the ``pclk``   pass: 117 pclk SE pins timed, setup
+                                 enable check                                     +5,410.7 ps (SS), hold +224.1 ps (FF)
+FT18        7584bf9 both         FT17 at SS, planted 4.4 ns ``pclk`` in shift     FAIL as planted: pclk enable setup
+                                                                                  -189.3 ps
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s

@@ -154,11 +154,11 @@ FT11    flat timing of R6 at SS with a planted copy of the            FAIL: scan
 FT12    flat timing of R6 at SS with the enable check                 PASS: setup +4,342.0 ps, hold +66.9 ps
                                                                       at the enable tree's ends on ``clk``
 H4      check_targets' enable_electrical on trial H4                  FAIL: six misses at the engine
-FT17    flat timing of R10's layouts (sign-off parasitics of R10's   PASS at SS and FF; ``pclk`` SE pins: 117
-        slice and SL1's engine) with the ``pclk`` enable check       timed, setup +5,410.7 / +5,643.0 ps,
+FT17    flat timing of R10's layouts (sign-off parasitics of R10's    PASS at SS and FF; ``pclk`` SE pins: 117
+        slice and SL1's engine) with the ``pclk`` enable check        timed, setup +5,410.7 / +5,643.0 ps,
                                                                       hold +375.0 / +224.1 ps (SS / FF);
                                                                       every other report as FT16
-FT18    FT17 at SS with a planted copy of the constraints: ``pclk``  FAIL: scan_en tree to pclk setup slack
+FT18    FT17 at SS with a planted copy of the constraints: ``pclk``   FAIL: scan_en tree to pclk setup slack
         at 4.4 ns in shift mode                                       -189.3 ps (and shift setup WNS)
 CT2     check_targets' enable_tree on R6's final netlists (placement  FAIL: slice 6,051 of 6,051 enable pins
         rebuilt the tree, release 1.1)                                not on a leaf, 100 stitch buffers
@@ -333,6 +333,31 @@ The flat term on release 1.2 is 2.57 ps for the slice (0.03 ps on R6) and
 none for the engine. The derivation gives 4 ps and 1 ps, under the 8 ps and
 7 ps in force; the margins were not lowered in this release. Flat hold at FF
 on these parasitics was +10.1 ps in both modes.
+
+Release candidate R10 (stopped by the machine)
+----------------------------------------------
+
+R10 was one ``make -j 2 signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit 6473b0a with an empty build folder, started at 02:36 UTC. Its slice
+layout is R9's byte for byte and its engine layout trial H14b's (the final
+DEF and netlist hashes are equal). Two runs finished:
+
+========== ============== ================================================================
+Run        Configuration  Result
+========== ============== ================================================================
+S18        rse_slice      SIGNOFF PASS, 28 checks: setup +108.8 ps (SS), hold +7.06 ps
+                          (FF); cell area 3,219.37 um2, power 78.84 mW; 52.56% utilization,
+                          16,069 cells placed
+ES8        rse_slice_eco  SIGNOFF PASS, 29 checks: setup +105.1 ps, hold +8.17 ps; cell
+                          area 3,221.76 um2, power 78.87 mW; 4 cells resized, 2 moved, 23
+                          nets rerouted
+========== ============== ================================================================
+
+The engine's and the ECO'd engine's sign-offs were running (the engine's had
+passed its mutants check, 3,813 s in) when the machine was shut down; every run
+ended with it, and the build folder was lost. Nothing of the engine's
+sign-off is on record from R10. Release candidate R11 repeats the whole build
+from the commit after the ``pclk`` enable check (below).
 
 Paths into and out of the SRAMs
 -------------------------------

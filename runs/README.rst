@@ -334,6 +334,14 @@ FT17        7584bf9 both         flat timing of R10's layouts with the ``pclk`` 
                                  enable check                                     +5,410.7 ps (SS), hold +224.1 ps (FF)
 FT18        7584bf9 both         FT17 at SS, planted 4.4 ns ``pclk`` in shift     FAIL as planted: pclk enable setup
                                                                                   -189.3 ps
+S18         6473b0a rse_slice    whole sign-off of R10 (``--record``)             SIGNOFF PASS, 28 checks; setup
+                                                                                  +108.8 ps, hold +7.06 ps; area
+                                                                                  3,219.37 um2, 78.84 mW
+ES8         6473b0a slice ECO    whole sign-off of R10's ECO'd slice              SIGNOFF PASS, 29 checks; setup
+                                                                                  +105.1 ps, hold +8.17 ps; area
+                                                                                  3,221.76 um2, 78.87 mW
+R10         6473b0a both         clean ``make -j 2 signoff``                      stopped with the machine during
+                                                                                  the engines' sign-offs; build lost
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s

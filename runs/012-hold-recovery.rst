@@ -359,6 +359,52 @@ ended with it, and the build folder was lost. Nothing of the engine's
 sign-off is on record from R10. Release candidate R11 repeats the whole build
 from the commit after the ``pclk`` enable check (below).
 
+Cells added after placement repair in release 1.2 (R11)
+-------------------------------------------------------
+
+``make hold_breakdown`` on release candidate R11's final layouts (below),
+against R6's from the table above. Cells alive in the final layout, added
+after placement repair, under the functional case analysis:
+
+======================== ========= ========= ========= ========= ========================
+Cause                    Slice R6  Slice R11 Top R6    Top R11   Engine with four slices
+                                                                 R6 / R11
+======================== ========= ========= ========= ========= ========================
+Scan hops (hold)         1,749     54        1,591     81        8,587 / 297
+``scan_en`` tree         1,227     0         37        0         4,945 / 0
+SRAM inputs (hold)       918       250       583       116       4,255 / 1,116
+Ports (hold)             297       489       419       512       1,607 / 2,468
+Logic paths (hold)       165       70        549       137       1,209 / 417
+Band crossings (hold)                        229       0         229 / 0
+Clock tree               496       284       347       330       2,331 / 1,466
+Other setup and slew     134       64        2,837     7,270     3,373 / 7,526
+Added                    4,986     1,211     6,592     8,446     26,536 / 13,290
+Removed                  219       136       3,097     6,386     3,973 / 6,930
+Net                      +4,767    +1,075    +3,495    +2,060    +22,563 / +6,360
+======================== ========= ========= ========= ========= ========================
+
+The engine with its four slices routes at 114,752 cells (R6: 130,922) after
+108,392 placed: 14,994 placed and 16,069 routed in each slice, 48,416 and
+50,476 in the top. The three causes that the job named fell from 17,787 cells
+to 1,413. Of the 1,413, the SRAM inputs' come from the kit's 50 ps hold check
+at the macros' data, address and enable pins, which no clock latency removes
+(slack behind them at FF: 31.9 ps worst in the slice, 39.0 ps in the top); the
+scan hops' 297 are hops that still run between clock leaves or between
+neighbours too close for the 8 ps uncertainty and margin. The ports' hold cells
+rose in the slice (297 to 489): the input ports' paths to the registers beside
+the pins are now its largest hold cost. In the top, setup repair at the clock
+tree stage, at high effort, rebuilt 7,106 cells of logic and removed 5,126
+synthesized ones (trials H14a and H14b), so the top's "other setup and slew"
+row grew while its net added count fell. The same report lines, from
+``build/checks/hold_breakdown/*/summary.rpt``:
+
+.. code-block:: text
+
+   rse_slice: 14994 cells after placement repair, 16069 in the final layout (taps, fill and macros aside)
+   added after placement repair 1211, removed 136, net +1075 (7.2% of the placed count)
+   rse_engine: 48416 cells after placement repair, 50476 in the final layout (taps, fill and macros aside)
+   added after placement repair 8446, removed 6386, net +2060 (4.3% of the placed count)
+
 Paths into and out of the SRAMs
 -------------------------------
 
@@ -532,6 +578,84 @@ Almost all of the slice's power is its macros' (72.0 mW). The clock group
 falls by 0.55 mW and the other groups move by under 0.03 mW; the clock
 group's fall was not broken down by net.
 
+Release candidate R11
+---------------------
+
+R11 is one ``make -j 2 signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit f1ed882 with an empty build folder, started at 04:45 UTC (``make
+hold_breakdown`` ran in its build beside the engines' sign-offs); ``make -j 4 release`` and ``make handoff`` followed in
+the same build. Its slice has R9's cell counts and flow slack, and its engine
+trial H14b's (table of runs). ``make signoff`` ran 1 h 54 min and exited 2, on
+one own check, the slice's utilization.
+
+========== ============== ================================================================
+Run        Configuration  Result
+========== ============== ================================================================
+S19        rse_slice      SIGNOFF PASS, 28 checks: setup +108.8 ps (SS), hold +7.06 ps
+                          (FF); cell area 3,219.37 um2, power 78.84 mW; drop 0.71% / 0.69%
+ES9        rse_slice_eco  SIGNOFF PASS, 29 checks: setup +105.1 ps, hold +8.17 ps; cell
+                          area 3,221.76 um2, power 78.87 mW; frozen 7 of 7 items, equiv
+                          5,863 of 5,863 registers against the patched RTL's netlist
+S20        rse_engine     SIGNOFF PASS, 29 checks: setup +39.6 ps (SS), hold +10.25 ps
+                          (FF), shift setup +589.0 ps; cell area 7,768.25 um2, power
+                          360.50 mW; drop 1.00% / 1.00%
+ES10       rse_engine_eco SIGNOFF PASS, 30 checks: setup +39.6 ps, hold +10.25 ps; cell
+                          area 7,768.25 um2, power 360.60 mW
+FT19       flat timing    PASS at SS and FF in both modes: setup +39.7 ps (SS), hold
+                          +10.1 ps (FF), shift setup +577.1 ps; every interface at least
+                          74.2 ps inside its budget; ``scan_en`` tree +4,940.5 ps setup,
+                          +186.1 ps hold; ``pclk`` SE pins +5,410.7 ps setup, +224.1 ps hold
+FT20       flat timing,   PASS, as FT19 within 0.1 ps; the scan ECO's new hops in all four
+           ECO            slices +9,892.3 ps setup and +13.8 ps hold in shift mode
+OC10       own checks     scan flush (4 slice chains, 21 engine chains), scan check (5,859
+                          flops on 4 chains; 10,880 on 5 and the 20 listed synchronizer
+                          flops off), reset check of the RTL and the netlist, and every
+                          target but one pass; FAIL slice_utilization: 52.56% of a
+                          91.80 x 165.78 um core (target 54% within 1 point)
+OC11       own checks,    scan flush (5,863 slice flops on 4 chains, and 21 engine chains
+           ECO            with the ECO'd slices), scan check, reset check and the ECO's
+                          slice-port check pass
+========== ============== ================================================================
+
+The targets check's lines on R11 (``make check_targets``):
+
+.. code-block:: text
+
+   check_targets: FAIL slice_utilization: 52.56% of a 91.80 x 165.78 um core (target 54% within 1 point)
+   check_targets: PASS ir_drop_VDD: slice 0.714% + engine 0.999% = 1.713% (at most 3%)
+   check_targets: PASS ir_drop_VSS: slice 0.693% + engine 1.001% = 1.693% (at most 3%)
+   check_targets: PASS clock_insertion: u_slice0 343.1, u_slice1 335.6, u_slice2 338.3, u_slice3 339.9, engine registers 319.1 ps: spread 24.0 ps, 7.5 ps among slices (at most 50)
+   check_targets: PASS placed_cells: placed 48416 + 4 x 14994 = 108392 (-3.2% against 112000, allowed 100800 to 123200)
+   check_targets: PASS routed_cells: routed 50476 + 4 x 16069 = 114752 (at most 120000), +6360 after placement repair (at most 11281)
+   check_targets: PASS sram_clock: SRAM clock pins from the flops' mean: slice ss +0.6 to +5.3 ps (16), slice ff +0.4 to +7.0 ps (16), engine ss +6.5 to +7.9 ps (2), engine ff +6.5 to +9.0 ps (2) (at most 15 ps either way)
+   check_targets: PASS enable_tree: scan_en tree as stitched: slice 6051 pins, 293 buffers in 4 levels, 0 faults, engine 10886 pins, 600 buffers in 7 levels, 0 faults
+
+The slice's utilization is 52.6% at placement repair and 52.56% at the final
+layout (flow summary and the targets check), under the band of 53% to 55%
+around the specification's 54%. The outline stays as released, and the slice
+holds 3,637 fewer routed cells than in release 1.1 (16,069 against 19,706),
+so the band and the fixed outline cannot both hold; neither was changed here.
+
+The engine's power by group, whole sign-off on sign-off's own workload and
+corner (the same configuration and bench in both runs; the slices charged at
+their own sign-off power inside the macros' group):
+
+========================== ============ ============
+Engine (mW)                S12 (R6)     S20 (R11)
+========================== ============ ============
+clock                      5.793        5.537
+registers                  14.279       14.291
+combinational              8.582        7.647
+macros (slices included)   335.077      333.026
+total                      363.731      360.501
+cell area (um2)            7,996.8      7,768.3
+========================== ============ ============
+
+The slice's groups in S19 equal S16's (table above): total 78.84 mW against
+S11's 79.36 mW, cell area 3,219.4 against 3,487.1 um2. The ECO'd levels: slice
+78.87 mW against ES3's 79.38 mW, engine 360.60 against ES4's 363.83 mW.
+
 The layout pictures in ``runs/`` (``rse_slice_place.png``,
 ``rse_slice_route.png``, ``rse_engine_place.png``, ``rse_engine_route.png``)
-are R9's placement repair and detailed route, drawn by ``flow/picture.tcl``.
+are R11's placement repair and detailed route, drawn by ``flow/picture.tcl``
+(``make pictures`` in R11's build). The first three equal R9's.

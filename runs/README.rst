@@ -64,6 +64,8 @@ R9       5165534 rse_slice    final, extracted   +103.4    0         +8.6      0
 R9       5165534 rse_engine   final, extracted   -13.6     -27.2     +9.8      0        0         74.1%   49,144 (113,420 in all)
 H14a     (trial) rse_engine   final, extracted   +37.6     0         +10.3     0        0         74.0%   52,001 (116,277 in all)
 H14b     630c3a4 rse_engine   final, extracted   +32.6     0         +10.4     0        0         73.9%   50,476 (114,752 in all)
+R11      f1ed882 rse_slice    final, extracted   +103.4    0         +8.6      0        0         52.6%   16,069
+R11      f1ed882 rse_engine   final, extracted   +32.6     0         +10.4     0        0         73.9%   50,476 (114,752 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -86,7 +88,9 @@ of commit 0369129 on the first ECO's slice, in a scratch build of commit
 57f4ee5. R6 is the release
 candidate of release 1.1, made by ``make -j 2 signoff`` in a clean clone of
 commit 81afbc6: both frozen levels and the first ECO as in R5, and the scan
-ECO's DEF equal to SE0's. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+ECO's DEF equal to SE0's. R11 is the release candidate of release 1.2, made by ``make -j 2
+signoff`` in a clean clone of commit f1ed882; it has the cell counts and flow
+slack of R9's slice and H14b's engine. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -342,6 +346,27 @@ ES8         6473b0a slice ECO    whole sign-off of R10's ECO'd slice            
                                                                                   3,221.76 um2, 78.87 mW
 R10         6473b0a both         clean ``make -j 2 signoff``                      stopped with the machine during
                                                                                   the engines' sign-offs; build lost
+S19         f1ed882 rse_slice    whole sign-off of R11 (``--record``)             SIGNOFF PASS, 28 checks; setup
+                                                                                  +108.8 ps, hold +7.06 ps; area
+                                                                                  3,219.37 um2, 78.84 mW
+ES9         f1ed882 slice ECO    whole sign-off of R11's ECO'd slice              SIGNOFF PASS, 29 checks; setup
+                                                                                  +105.1 ps, hold +8.17 ps; area
+                                                                                  3,221.76 um2, 78.87 mW
+S20         f1ed882 rse_engine   whole sign-off of R11 (``--record``)             SIGNOFF PASS, 29 checks; setup
+                                                                                  +39.6 ps, hold +10.25 ps; area
+                                                                                  7,768.25 um2, 360.50 mW
+ES10        f1ed882 engine ECO   whole sign-off of R11's ECO'd engine             SIGNOFF PASS, 30 checks; setup
+                                                                                  +39.6 ps, hold +10.25 ps; 360.60 mW
+FT19        f1ed882 both         flat timing of R11 on sign-off's parasitics      pass: setup +39.7 ps (SS), hold
+                                                                                  +10.1 ps (FF); interfaces at least
+                                                                                  74.2 ps inside their budgets
+FT20        f1ed882 both         flat timing of R11 after the ECOs                pass, as FT19 within 0.1 ps
+OC10        f1ed882 both         own checks of R11                                every check passes but one target:
+                                                                                  slice utilization 52.56% (54% within
+                                                                                  1 point)
+OC11        f1ed882 both         own checks of R11 after the ECOs                 pass
+R11         f1ed882 both         clean ``make -j 2 signoff``                      four SIGNOFF PASS; exit 2 on OC10's
+                                                                                  one miss
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s

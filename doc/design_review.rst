@@ -375,8 +375,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
        budgets file is unchanged. The balance of the slice clock pin stays on
        the view's midpoint.
      - Flat timing at SS and FF of trial H4 on the flow's parasitics: every
-       interface at least 36 ps inside its budget; release candidate R7's flat
-       timing on sign-off's parasitics.
+       interface at least 36 ps inside its budget; flat timing of release
+       candidate R11 on sign-off's parasitics, before and after the ECOs
+       (FT19, FT20: every interface at least 74.1 ps inside its budget).
    * - H2
      - serious
      - The slice's placement repair rebuilt the ``scan_en`` tree although the
@@ -386,11 +387,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
        not hold.
      - Every repair (placement, clock tree, global route, the engine's routed
        repair) holds the tree's nets and buffers ``dont_touch`` and lifts the
-       flag before saving. A structural check of the final tree against the
-       stitch stage's is not written; the cause table's ``scan enable`` row
-       counts cells added on the tree after placement repair.
-     - ``make hold_breakdown`` of trials H5 and H6 and of R7 (no cell on the
-       tree after placement repair).
+       flag before saving. The cause table's ``scan enable`` row counts cells
+       added on the tree after placement repair, and check_targets'
+       ``enable_tree`` traces each level's final tree against the stitch
+       stage's structure.
+     - ``make hold_breakdown`` of trials H5 and H6, of R7 and of R11 (no cell
+       on the tree after placement repair); ``enable_tree`` fails on release
+       1.1's build (CT2) and passes on trial H14b (CT3) and R11 (OC10).
    * - H3
      - serious
      - The stitch took placement's buffering of ``scan_en`` down through
@@ -414,7 +417,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        on any. It failed on trial H4 (six level-2 inputs of the engine's tree,
        worst 411.7 ps, behind a root net that ran the whole band), and the
        stitch then bounds every group of the tree to 80 um (trial H5: none).
-     - check_targets on trials H4 (FAIL) and H5 (PASS); R7's own checks.
+     - check_targets on trials H4 (FAIL) and H5 (PASS); R11's own checks
+       (OC10, OC11).
    * - H5
      - minor
      - The margin was derived at FF on release 1.1 alone. SRAM inputs have the
@@ -423,10 +427,12 @@ and the test or run that covers it. Bench runs are named by their plusargs
        0.03 ps in R6 to 1.16 ps on the trial. At 8 and 7 ps the trial still
        closed (largest window loss 3.30 and 0.71 ps, final minimum 8.75 and
        10.70 ps, flat hold +8.8 ps at FF).
-     - None to the margin. The derivation is repeated on release candidate R7
-       with its sign-off parasitics, and its figures stand in the release
-       record beside R6's.
-     - HG2 on R7.
+     - None to the margin. The derivation is repeated on release candidates
+       R7 and R10 with their sign-off parasitics, and its figures stand in the
+       release record beside R6's: 5 ps on R7's slice, 4 ps (slice, with a
+       flat term of 2.57 ps) and 1 ps (engine) on R10.
+     - HG2 on R7; HG3 on R10, whose layouts R11 rebuilt with the same cell
+       counts and flow slack.
    * - H6
      - minor
      - Neither ECO stage had run on a rebuilt slice; a second round of the
@@ -435,7 +441,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Both stages ran on the rebuilt slice in trials H3 to H6; a later round
        adds ``_rN`` to its buffers' names; the comments, the README and the
        ``[frozen]`` text follow the new start and margin.
-     - Trials H3 to H6; R7's ECO'd slice sign-off.
+     - Trials H3 to H6; the ECO'd slice's whole sign-off in R11 (ES9, frozen
+       7 of 7 items).
    * - H7
      - minor
      - The flat enable check leaves the ``pclk`` chain's 117 SE pins untimed,
@@ -455,7 +462,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The specification gives measured figures. The final stage of each
        level writes ``sram_clock.rpt`` on its extraction, which check_targets
        judges.
-     - R7's final layouts and ``scripts/endpoint_slacks.tcl`` on them.
+     - R7's final layouts and ``scripts/endpoint_slacks.tcl`` on them;
+       check_targets' ``sram_clock`` on R11 (OC10: +0.4 to +9.0 ps).
    * - H9
      - minor
      - ``scripts/endpoint_slacks.tcl`` and ``scripts/hold_breakdown.tcl`` still

@@ -486,6 +486,9 @@ The clock tree stage writes the SRAM pins' offsets on the placement estimate
 (``final/sram_clock.rpt``), which the project's target check judges. In
 trial H5 the slice's sixteen pins lay +0.9 to +7.6 ps from the mean at FF and
 +1.2 to +6.1 ps at SS, the engine's two staging macros -8.4 to -6.9 ps at FF.
+On release candidate R11's final layouts the slice's pins lie +0.4 to +7.0 ps
+from the mean at FF and +0.6 to +5.3 ps at SS, the engine's +6.5 to +9.0 ps at
+FF (run OC10).
 
 An SRAM clocked earlier captures its inputs earlier and launches its read data
 earlier. With the hold buffers gone from its inputs as well, setup into the

@@ -412,14 +412,21 @@ Worst slack of the slice's paths into and out of its macros, timed by
 ``scripts/endpoint_slacks.tcl`` on the final layouts with sign-off's
 parasitics (not sign-off's own report):
 
-================================ ============ ============
-Slice, worst slack (ps)          R6           R7
-================================ ============ ============
-setup into the macros, SS        +83.5        +218.6
-setup out of the macros, SS      +155.5       +157.3
-hold into the macros, FF         +22.5        +15.0
-hold out of the macros, FF       over 400     over 400
-================================ ============ ============
+================================ ============ ============ ============
+Slice, worst slack (ps)          R6           R7           R11
+================================ ============ ============ ============
+setup into the macros, SS        +83.5        +218.6       +188.8
+setup out of the macros, SS      +155.5       +157.3       +128.6
+hold into the macros, FF         +22.5        +15.0        +17.2
+hold out of the macros, FF       over 400     over 400     over 500
+================================ ============ ============ ============
+
+R11's column is ``scripts/endpoint_slacks.tcl`` on R11's final slice with the
+SS and FF parasitics of its sign-off run S19 (bounds 400 ps at SS, 500 ps at
+FF), the worst path to each endpoint: into ``perm[5].u_port.u_sram.u_macro/addr_in[6]``
+at SS and ``perm[0].u_port.u_sram.u_macro/addr_in[6]`` at FF, out of
+``lane[1].u_lane.u_counters.u_macro/rdata_out[2]``. No endpoint under 500 ps
+at FF has its worst hold path from a macro.
 
 Release candidates R8 and R9
 ----------------------------
@@ -630,8 +637,8 @@ The targets check's lines on R11 (``make check_targets``):
    check_targets: PASS sram_clock: SRAM clock pins from the flops' mean: slice ss +0.6 to +5.3 ps (16), slice ff +0.4 to +7.0 ps (16), engine ss +6.5 to +7.9 ps (2), engine ff +6.5 to +9.0 ps (2) (at most 15 ps either way)
    check_targets: PASS enable_tree: scan_en tree as stitched: slice 6051 pins, 293 buffers in 4 levels, 0 faults, engine 10886 pins, 600 buffers in 7 levels, 0 faults
 
-The slice's utilization is 52.6% at placement repair and 52.56% at the final
-layout (flow summary and the targets check), under the band of 53% to 55%
+The slice's utilization is 51.7% at placement repair and 52.56% at the final
+layout (the flow's placement summary and the targets check), under the band of 53% to 55%
 around the specification's 54%. The outline stays as released, and the slice
 holds 3,637 fewer routed cells than in release 1.1 (16,069 against 19,706),
 so the band and the fixed outline cannot both hold; neither was changed here.

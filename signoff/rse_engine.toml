@@ -149,7 +149,7 @@ release = true
 name = "flat_timing_budget_crossed"
 patch = "tests/faults/kb_budget_crossed.patch"
 command = "make flat_timing_ss FLAT_SLICE_NETLIST=build/rse_slice/final/rse_slice.v FLAT_ENGINE_NETLIST=build/rse_engine/final/rse_engine.v FLAT_SLICE_SPEF=build/rse_slice/final/rse_slice.spef FLAT_ENGINE_SPEF=build/rse_engine/final/rse_engine.spef"
-says = "over its budget of 550 ps"
+says = "over its budget of 450 ps"
 needs = ["build/rse_slice/final/rse_slice.v", "build/rse_engine/final/rse_engine.v", "build/rse_slice/final/rse_slice.spef",
     "build/rse_engine/final/rse_engine.spef"]
 release = true

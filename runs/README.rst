@@ -370,6 +370,34 @@ R11         f1ed882 both         clean ``make -j 2 signoff``                    
 CI11        312e3e8 both         ``.ci/run`` on a clean clone, empty HOME         pass in 19 min 55 s (machine shared
                                                                                   with R8)
 CI12        630c3a4 both         ``.ci/run`` on a clean clone, empty HOME         pass in 17 min 20 s
+RS17        f1ed882 rse_slice    ``make -j 4 release`` in R11's build, after      SIGNOFF PASS, 30 checks; 3 faults
+                                 its ``make signoff``                             fail their checks; record within 2%
+RS18        f1ed882 slice ECO    as RS17                                          SIGNOFF PASS, 31 checks; record
+                                                                                  within 2%
+RS19        f1ed882 rse_engine   as RS17                                          SIGNOFF FAIL on faults alone, 30
+                                                                                  other checks passing; which of the
+                                                                                  six faults missed was not read
+                                                                                  before the machine shut down and
+                                                                                  the build was lost
+RS20        f1ed882 engine ECO   as RS17                                          not finished: the machine shut down
+                                                                                  during the run; ``make handoff`` did
+                                                                                  not start
+CI13        f6a26a0 both         ``.ci/run`` on a clean clone, empty HOME         pass in 18 min 32 s
+R12         f6a26a0 both         clean ``make -j 2 signoff`` (no ``--record``)    four SIGNOFF PASS, records within
+                                                                                  2% of R11's; own checks as OC10
+                                                                                  (utilization 52.56% fails); exit 2
+RS21        f6a26a0 rse_slice    ``make -j 4 release`` in R12's build             SIGNOFF PASS, 30 checks; 3 faults
+                                                                                  fail their checks
+RS22        f6a26a0 rse_engine   as RS21                                          SIGNOFF FAIL on faults alone, 30
+                                                                                  other checks passing: the planted
+                                                                                  550 ps kb_* budget no longer
+                                                                                  crosses the top's 473.7 ps
+RS23        f6a26a0 slice ECO    as RS21                                          SIGNOFF PASS, 31 checks
+RS24        f6a26a0 engine ECO   as RS21                                          SIGNOFF PASS, 32 checks; 1 fault
+                                                                                  fails its check
+HO4         f6a26a0 both         ``make -j 4 handoff`` in R12's build             exit 0; 72 files with manifests
+F3          58eb465 rse_engine   ``--only faults`` in R12's build, release flags  6 of 6 faults fail their checks
+                                 removed in a scratch copy of the configuration
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -17,7 +17,7 @@ Port                      Dir   Clock    Use
 ========================= ===== ======== ===============================================
 ``clk``                   in             core clock, 1.0 ns
 ``rst_n``                 in    async    core reset, active low
-``pclk``                  in             APB clock, 10 ns, asynchronous to ``clk``
+``pclk``                  in             APB clock, 10 ns or slower, asynchronous to ``clk``
 ``presetn``               in    async    APB reset, active low
 ``col_valid``             in    clk      column beat offered
 ``col_ready``             out   clk      column beat accepted when both are high
@@ -58,7 +58,8 @@ Commands and batches
 A command describes one column: its row count ``n`` (1 to 4,096), its digit
 count ``D`` (1 to 4, so keys of 8 to 32 bits), and whether it starts and ends
 a batch. A batch is one or more columns with the same ``n``, given from the
-least significant column to the most significant. Each column is sorted
+least significant column to the most significant. A batch may have any number
+of columns. Each column is sorted
 stably by the field ``key[8D-1:0]`` of its keys, in the order that its
 ``DESCENDING`` and ``SIGNED`` bits select (see Column order), starting from the
 permutation that the previous column of the batch left. The first column
@@ -72,7 +73,9 @@ at or above ``n`` are ignored. ``col_last`` must be high on beat
 ``ceil(n/4)-1`` (counting from zero) and on no other beat.
 
 Commands are taken from the queue in order. The engine pairs each command
-with the next column on the stream. The rules below decide what happens to a
+with the next column on the stream. A command is decided, and ``NOT_OPEN``,
+``ROWS_CHANGED`` or ``RESTARTED`` set, once it heads the queue and the previous
+command's column has been received. ``col_ready`` stays low until then. The rules below decide what happens to a
 command and its column. Every column is consumed exactly once, up to and
 including the beat with ``col_last``, so the stream stays aligned with the
 commands whatever the outcome.
@@ -222,7 +225,10 @@ Registers
 ---------
 
 The registers are 32 bits wide and on ``pclk``, selected by
-``apb_paddr[11:2]`` (bits 1:0 are ignored). Every access completes. Reads of
+``apb_paddr[11:2]`` (bits 1:0 are ignored). Every access completes. A read
+returns the register as it stood at the ``pclk`` edge before the transfer
+completes, and a COMMAND write is taken at that edge. A write to ERRORS acts at
+the edge that completes the transfer. Reads of
 undefined addresses and of reserved bits return zero, and writes to undefined
 addresses and to read-only registers are ignored with an OKAY response.
 
@@ -265,7 +271,8 @@ STATUS
 ~~~~~~
 
 The APB side keeps a copy of the core's state that is renewed at least every
-16 ``pclk`` cycles. All fields but ``FREE`` and ``READY`` come from that copy,
+16 ``pclk`` cycles. A change in the core shows in STATUS, ERRORS and CYCLES
+within 20 ``pclk`` cycles. All fields but ``FREE`` and ``READY`` come from that copy,
 as does ``CYCLES``. The copy is cleared when the APB side sees a reset of the
 core, and it is kept across a reset of ``pclk`` alone, because the core's state
 does not change then.
@@ -298,7 +305,9 @@ Bit   Name              Set when
 3     ``LAST_LATE``     the column's last beat came without ``col_last``
 4     ``RESTARTED``     a start flag abandoned a healthy open batch
 8     ``QUEUE_FULL``    a COMMAND write found ``FREE`` at zero
-9     ``CORE_RESET``    the APB side saw a reset of the core
+9     ``CORE_RESET``    the APB side saw a reset of the core. It is set again in every
+                        cycle until the core has left reset and the reset handshake has
+                        ended, which is before ``READY`` rises
 10    ``BLOCKED``       a COMMAND write came while ``READY`` was low
 ===== ================= ============================================================
 
@@ -333,20 +342,25 @@ clears its copy of the core's state, and refuses every COMMAND write until the
 core has left reset and both sides have agreed on an empty queue. A COMMAND
 write that is already in wait states when ``READY`` falls ends with OKAY, and
 its command is lost like the one in the mailbox. ``READY``
-then rises, with ``FREE`` at 4. The bucket counters and the permutation need
+then rises, with ``FREE`` at 4. The column source starts again at the first
+beat of a column. The first column taken after the reset is paired with the
+first command accepted after ``READY`` rises. The bucket counters and the permutation need
 no clearing: every count starts from cleared counters, and every batch from the
 identity.
 
 A reset of ``pclk`` alone clears the APB registers, including ``ERRORS`` and
 any command still in the mailbox, and leaves the queue, the running column and
-the output stream alone. The APB side stays in reset until the third ``pclk``
-edge after ``presetn`` rises, and it answers a COMMAND write in that time with
-``apb_pslverr`` and no ``ERRORS`` bit. Afterwards ``READY`` stays low, and
-COMMAND writes are refused, until the core has acknowledged the reset and a new
-copy of its state has given ``FREE``. Core errors that occur between
-``presetn`` and the rise of ``READY`` are not recorded. A command that was
-accepted in the 12 ``pclk`` cycles before ``presetn`` fell may or may not have
-reached the queue, so software reads ``STATUS.QUEUED`` once ``READY`` is high.
+the output stream alone. The APB side enters reset at the third ``pclk`` edge
+after ``presetn`` falls and stays in reset until the third edge after
+``presetn`` rises. In that time it answers reads with zero, and every COMMAND
+write with ``apb_pslverr`` and no ``ERRORS`` bit, including one that is
+already in wait states. Afterwards ``READY`` stays low, and COMMAND writes are
+refused, until the core has acknowledged the reset and a new copy of its state
+has given ``FREE``. Core errors that have not reached ``ERRORS`` when
+``presetn`` falls, or that occur before ``READY`` rises, are not recorded. A
+command that was accepted from 12 ``pclk`` cycles before ``presetn`` fell until
+the APB side entered reset may or may not have reached the core, so software
+reads ``STATUS.QUEUED`` once ``READY`` is high.
 
 Either reset also resets both ends of the command mailbox. The side that was
 reset holds the other side's receiver in reset until it has acknowledged, so a
@@ -355,20 +369,20 @@ short pulse can neither replay an old command nor make one up.
 Where requests meet
 -------------------
 
-============================================== =================================================================
-Case                                           Outcome
-============================================== =================================================================
-COMMAND write in the cycle the queue drains    both happen; the APB side learns of the free entry only from the
-                                               next copy, so a write that finds ``FREE`` at zero is refused
-COMMAND write to a full queue                  refused with ``apb_pslverr``, ``QUEUE_FULL`` set, nothing queued
-COMMAND write while the previous one crosses   wait states until the mailbox is free, then accepted
-W1C of ERRORS in the cycle an event arrives    the event wins: the bit stays set
-``col_last`` on the wrong beat                 see Commands and batches: the batch is aborted
-command that changes ``n`` inside a batch      refused, batch aborted, its column discarded
-scatter write and lane read on one macro       the write goes first; the read waits one cycle
-two lanes at one bank arbiter                  one is granted, in round-robin order; the other waits
-two lanes reading one permutation macro        priority alternates between the two lanes
-============================================== =================================================================
+============================================================== =================================================================
+Case                                                           Outcome
+============================================================== =================================================================
+COMMAND write in the cycle the queue drains                    both happen; the APB side learns of the free entry only from the
+                                                               next copy, so a write that finds ``FREE`` at zero is refused
+COMMAND write to a full queue                                  refused with ``apb_pslverr``, ``QUEUE_FULL`` set, nothing queued
+COMMAND write while the previous one crosses                   wait states until the mailbox is free, then accepted
+W1C of ERRORS completing at the edge at which an event arrives the event wins: the bit stays set
+``col_last`` on the wrong beat                                 see Commands and batches: the batch is aborted
+command that changes ``n`` inside a batch                      refused, batch aborted, its column discarded
+scatter write and lane read on one macro                       the write goes first; the read waits one cycle
+two lanes at one bank arbiter                                  one is granted, in round-robin order; the other waits
+two lanes reading one permutation macro                        priority alternates between the two lanes
+============================================================== =================================================================
 
 Sort slice ports
 ----------------

@@ -280,14 +280,19 @@ does not change then.
 ====== ============== ===================================================================
 Bits   Field          Meaning
 ====== ============== ===================================================================
-2:0    ``FREE``       queue entries that writes may still fill; never more than the
-                      core really has, and raised only when a new copy arrives
+2:0    ``FREE``       entries of the four-entry queue that writes may still fill; never
+                      more than the core really has, and raised only when a new copy
+                      arrives. A command that waits for its column has left the queue
+                      and takes no entry, so the core holds up to five commands before
+                      their columns arrive
 4      ``READY``      the APB side accepts commands
-5      ``BUSY``       the core holds a queued command, a column in staging, or sorts or streams
+5      ``BUSY``       the core holds a command counted in ``QUEUED`` or a column in staging,
+                      or sorts or streams
 6      ``BATCH``      a healthy batch is open
 7      ``DISCARD``    an aborted batch is being discarded
 8      ``STREAM``     a permutation is being streamed
-18:16  ``QUEUED``     commands in the core's queue
+18:16  ``QUEUED``     commands whose columns the core has not received in full (0 to 5):
+                      those in the queue and the one that waits for its column
 ====== ============== ===================================================================
 
 ERRORS

@@ -140,7 +140,10 @@ core saw APB reset          clk to pclk    two-flop synchronizer
 =========================== ============== ==========================================================
 
 A command written over APB waits in a one-entry mailbox, crosses with the
-toggle handshake and lands in the 4-entry command queue. The APB side never
+toggle handshake and lands in the 4-entry command queue. The intake takes the
+head command once the previous command's column has been received and holds it
+until its own column is in, so the core holds up to five commands before their
+columns arrive, and the copy's queued count includes the held one. The APB side never
 sees the queue directly. It receives a copy of the core's state through the
 four-phase status handshake about every 10 ``pclk`` cycles, and computes its
 free count as the copy's free entries minus the commands it has sent since the

@@ -524,8 +524,8 @@ Testbench of the descending and signed columns: flags in the reference, runs fla
      wait_done("batch after a reset in a buffered sweep", 20000);
      check_idle("batch after a reset in a buffered sweep");
    endtask
-@@ -630,8 +711,8 @@
-     watchdog_ns = 30000.0;
+@@ -632,8 +713,8 @@
+     watchdog_ns = 50000.0;
  
      // A sorted column gives CYCLES a value, and an error gives ERRORS one
 -    issue(command_word(50, 1, 1'b1, 1'b1), new_column(50));
@@ -535,7 +535,7 @@ Testbench of the descending and signed columns: flags in the reference, runs fla
      wait_done("before presetn");
      check_idle("before presetn");
      register_read(CYCLES_ADDRESS, cycles_before);
-@@ -655,11 +736,11 @@
+@@ -657,11 +738,11 @@
      // While a column is sorted, and while its permutation streams
      ready_percent = 60;
      column = new_column(MAX_ROWS);
@@ -549,7 +549,7 @@ Testbench of the descending and signed columns: flags in the reference, runs fla
      wait_beats(100);
      apb_reset(4);
      wait_ready("presetn while streaming", 1'b0, value);
-@@ -806,3 +887,162 @@
+@@ -894,3 +975,162 @@
      wait_done("queue");
      check_idle("queue");
    endtask

@@ -22,6 +22,7 @@ module rse_core_link (
   output        push,
   output [21:0] push_word,
   input  [2:0]  queue_count,
+  input         intake_holding,
 
   input         batch_open,
   input         discarding,
@@ -105,8 +106,12 @@ module rse_core_link (
   end
 
   // State copy for the APB side
+  // The queued count takes in every command whose column has not been
+  // received in full: the one being pushed, those in the queue and the one that
+  // the intake has taken for its column. The free count is the queue's alone.
   wire       busy = (queue_count != 3'd0) | push_reg | intake_busy | sort_busy | streaming;
   wire [2:0] free_count = 3'd4 - queue_count;
+  wire [2:0] queued_count = queue_count + {2'd0, push_reg} + {2'd0, intake_holding};
   wire       sample = ~request_reg & ~status_ack_sync & ~reset_pending;
 
   always @(posedge clk) begin
@@ -122,7 +127,7 @@ module rse_core_link (
   // Not reset, because the APB side may still be capturing it
   always @(posedge clk) begin
     if (~reset & sample) begin
-      holding <= {last_cycles, event_counts, streaming, busy, discarding, batch_open, queue_count, received_count, free_count};
+      holding <= {last_cycles, event_counts, streaming, busy, discarding, batch_open, queued_count, received_count, free_count};
     end
   end
 

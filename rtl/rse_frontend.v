@@ -67,6 +67,7 @@ module rse_frontend (
   wire [127:0] write_data;
   wire         batch_open;
   wire         discarding;
+  wire         intake_holding;
   wire         intake_busy;
   wire [14:0]  event_counts;
 
@@ -109,6 +110,7 @@ module rse_frontend (
     .push               (push),
     .push_word          (push_word),
     .queue_count        (queue_count),
+    .intake_holding     (intake_holding),
     .batch_open         (batch_open),
     .discarding         (discarding),
     .intake_busy        (intake_busy),
@@ -152,6 +154,7 @@ module rse_frontend (
     .column_taken  (column_taken),
     .batch_open    (batch_open),
     .discarding    (discarding),
+    .holding       (intake_holding),
     .busy          (intake_busy),
     .event_counts  (event_counts)
   );

@@ -2,7 +2,9 @@
 // the batch state whether the command's column is sorted or dropped, and then
 // consume exactly one column from the stream, up to its col_last. A sorted
 // column is written into staging and offered to the sequencer once its framing
-// is right. Beats are registered at the port and checked a cycle later.
+// is right. Beats are registered at the port and checked a cycle later. The
+// decided command has left the queue, so holding tells the status copy that it
+// still waits for its column.
 module rse_intake (
   input          clk,
   input          reset,
@@ -33,6 +35,7 @@ module rse_intake (
 
   output         batch_open,
   output         discarding,
+  output         holding,
   output         busy,
   output [14:0]  event_counts
 );
@@ -235,6 +238,7 @@ module rse_intake (
 
   assign batch_open = batch_open_reg;
   assign discarding = discarding_reg;
+  assign holding = column_open;
   assign busy = column_open | staging_full;
   assign event_counts = {restarted_count, last_late_count, last_early_count, rows_changed_count, not_open_count};
 

@@ -377,7 +377,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Flat timing at SS and FF of trial H4 on the flow's parasitics: every
        interface at least 36 ps inside its budget; flat timing of release
        candidate R11 on sign-off's parasitics, before and after the ECOs
-       (FT19, FT20: every interface at least 74.1 ps inside its budget).
+       (FT19, FT20: every interface at least 74.1 ps inside its budget) and
+       of R13 (FT21, FT22: at least 76.7 ps).
    * - H2
      - serious
      - The slice's placement repair rebuilt the ``scan_en`` tree although the
@@ -393,7 +394,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        stage's structure.
      - ``make hold_breakdown`` of trials H5 and H6, of R7 and of R11 (no cell
        on the tree after placement repair); ``enable_tree`` fails on release
-       1.1's build (CT2) and passes on trial H14b (CT3) and R11 (OC10).
+       1.1's build (CT2) and passes on trial H14b (CT3), R11 (OC10) and R13
+       (OC12); ``make hold_breakdown`` of R13's engine (HB1, none on the tree).
    * - H3
      - serious
      - The stitch took placement's buffering of ``scan_en`` down through
@@ -417,8 +419,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        on any. It failed on trial H4 (six level-2 inputs of the engine's tree,
        worst 411.7 ps, behind a root net that ran the whole band), and the
        stitch then bounds every group of the tree to 80 um (trial H5: none).
-     - check_targets on trials H4 (FAIL) and H5 (PASS); R11's own checks
-       (OC10, OC11).
+     - check_targets on trials H4 (FAIL) and H5 (PASS); R11's and R13's own
+       checks (OC10, OC11, OC12, OC13).
    * - H5
      - minor
      - The margin was derived at FF on release 1.1 alone. SRAM inputs have the
@@ -463,7 +465,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        level writes ``sram_clock.rpt`` on its extraction, which check_targets
        judges.
      - R7's final layouts and ``scripts/endpoint_slacks.tcl`` on them;
-       check_targets' ``sram_clock`` on R11 (OC10: +0.4 to +9.0 ps).
+       check_targets' ``sram_clock`` on R11 (OC10: +0.4 to +9.0 ps) and R13
+       (OC12: -10.9 to +7.0 ps).
    * - H9
      - minor
      - ``scripts/endpoint_slacks.tcl`` and ``scripts/hold_breakdown.tcl`` still

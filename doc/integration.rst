@@ -12,10 +12,12 @@ stream and APB port.
 
 What the ports and registers do is defined in the Caribou-RSE interface, and
 how the engine is built in the Caribou-RSE specification. The figures below
-are those of release candidate R11 (commit f1ed882, release 1.2) unless
-another run is named. Release 1.2 keeps the RTL, the constraints, the outlines,
-the pins and the port budgets of release 1.1, and re-lays out both levels with
-less hold repair (the specification's Hold repair and clock latency section).
+are those of release candidate R13 (commit 6ed91a6, release 1.2) unless
+another run is named. Release 1.2 keeps the constraints, the outlines, the pins
+and the port budgets of release 1.1, re-lays out both levels with less hold
+repair (the specification's Hold repair and clock latency section), and
+changes the engine top's ``STATUS.QUEUED`` count (the interface's STATUS
+table).
 Every timing, power and drop figure rests on the kit's SRAM views, which are
 typical only, and is therefore an estimate.
 
@@ -94,24 +96,25 @@ After power-up either reset may be asserted alone at any time, as the
 interface's Resets section describes.
 
 The engine's clock tree balances its band registers against each slice's mean
-register latency. At SS the engine's registers are clocked 319.1 ps after the
-``clk`` pin on average and the slices' 335.6 to 343.1 ps after it (run OC10).
-The timing views give the insertion as clock tree paths:
+register latency. At SS the engine's registers are clocked 427.1 ps after the
+``clk`` pin on average and the slices' 415.8 to 427.2 ps after it (run OC12).
+The timing views give the insertion as clock tree paths, here for the rising
+edge at the smallest input slew (release 1.2's frozen views of run HO5, taken
+from the views' minimum and maximum clock tree path arcs):
 
 ====== ========================== ==========================
 Corner ``clk``, min to max (ps)   ``pclk``, min to max (ps)
 ====== ========================== ==========================
-SS     318.5 to 441.6             63.7 to 69.8
-TT     226.2 to 323.4             46.3 to 51.2
-FF     174.0 to 256.9             36.5 to 40.8
+SS     343.3 to 410.0             69.4 to 75.0
+TT     248.1 to 301.6             51.3 to 55.7
+FF     192.8 to 239.4             40.9 to 44.7
 ====== ========================== ==========================
 
-These are R3's views (release 1.0) at the smallest input slew. Release 1.2's
-views were built in run HO4 (R12's build) but their insertion was not read
-back; with the registers clocked about 120 ps earlier (above), it is shorter. The views must be timed with
-propagated clocks, so that the insertion enters every arc. With ideal clocks
-a read-back at SS gave 161.4 ps from ``clk`` to ``perm_data[86]``, against
-603.0 ps with propagated clocks.
+The ECO'd views differ by at most 0.04 ps. The views must be timed with
+propagated clocks, so that the insertion enters every arc. Read back, linked
+and timed in OpenSTA with propagated clocks (run VR1), the frozen views give
+594.8 ps (SS), 419.6 ps (TT) and 319.3 ps (FF) from ``clk`` to
+``perm_valid``.
 
 Port budgets
 ------------
@@ -131,7 +134,7 @@ every port, in shift mode                          both     4.0        4.0
 ============================================ ===== ======== ========== ===========
 
 For example, if the chip clocks its register that drives ``col_data`` level
-with the engine's registers, 319.1 ps after the engine's ``clk`` pin at SS,
+with the engine's registers, 427.1 ps after the engine's ``clk`` pin at SS,
 that register's clock-to-output and the wires to the pin have 400 ps.
 
 The project's constraints (``rse_engine.func.sdc`` and ``rse_engine.shift.sdc``)
@@ -144,7 +147,7 @@ count from two different registers). Each written file was read in a fresh
 session, and gave the same slack, to 0.001 ps, on every path from an input
 and to an output as the project's constraints gave in the same layout at
 the same corner; ``make handoff`` hands over no file that differs (runs HO2,
-HO3 and HO4).
+HO3, HO4 and HO5).
 In a trial, naming another register moved those slacks by up to 3.8 ps,
 and the comparison failed (run HS1).
 
@@ -160,7 +163,7 @@ chain of odd length ends on an inverter. A flush therefore leaves
 ``scan_out`` as it entered ``scan_in``. From release 1.1 each slice's chain 0
 also holds the four registers of the descending and signed ECO (the column's
 flags and digit count), which the scan ECO put on it. Every chain flushed at
-both levels in runs OC10 and OC11.
+both levels in runs OC12 and OC13.
 
 ========== ======== ============ ================== ======================
 Chains     Clock    Through      Flops              Ports at x (um)
@@ -195,14 +198,14 @@ before the M7 pins comes on top and is the chip's share.
 =================================== ========== ========== ======
 Drop                                VDD        VSS        Run
 =================================== ========== ========== ======
-inside the slice                    0.71%      0.69%      S19
-top, from M7 pins to slice pins     1.00%      1.00%      S20
-both levels added                   1.71%      1.69%      OC10
+inside the slice                    0.71%      0.69%      S21
+top, from M7 pins to slice pins     1.00%      1.00%      S22
+both levels added                   1.71%      1.69%      OC12
 =================================== ========== ========== ======
 
-An engine draws 360.5 mW at TT on the testbench's workload (run S20). Of
+An engine draws 361.5 mW at TT on the testbench's workload (run S22). Of
 that, 333.0 mW is in the four slices, each counted with the 78.84 mW of its own
-run (S19), and the two staging macros. The SRAMs' power comes only from their
+run (S21), and the two staging macros. The SRAMs' power comes only from their
 views and the sign-off's figure for each macro. That is about 0.52 A at 0.70 V
 for each engine, and 2.88 W for eight (release 1.1: 363.7 mW an engine).
 
@@ -220,15 +223,15 @@ timed by its own view of the same corner.
 ====== ================ ======================== ============
 Corner Conditions       File                     Size (bytes)
 ====== ================ ======================== ============
-SS     0.63 V, 100 C    ``rse_engine_ss.lib``    917,144
-TT     0.70 V, 25 C     ``rse_engine_tt.lib``    921,267
-FF     0.77 V, 0 C      ``rse_engine_ff.lib``    949,320
+SS     0.63 V, 100 C    ``rse_engine_ss.lib``    935,635
+TT     0.70 V, 25 C     ``rse_engine_tt.lib``    954,659
+FF     0.77 V, 0 C      ``rse_engine_ff.lib``    958,652
 ====== ================ ======================== ============
 
-The sizes are those of release 1.2's views (HO4). Every view of R3 has 390
-pins (204 inputs, 186 outputs), and each was read back, linked and timed in
-OpenSTA; release 1.2's were not read back. The LEF (65,820 bytes in HO4) has
-the same 390 pins and the two supply pins.
+The sizes are those of release 1.2's frozen views (HO5). Every view has 390
+pins (204 inputs, 186 outputs), and each of release 1.2's frozen views was
+read back, linked and timed in OpenSTA (VR1), as R3's were. The LEF (65,804
+bytes in HO5) has the same 390 pins and the two supply pins.
 
 Every engine port is registered, and no port arc passes an SRAM (traced on
 R3's netlist), so the arcs of the views do not rest on the SRAM views. The
@@ -237,11 +240,11 @@ figures of the engine's own sign-off do, and are estimates:
 ============================================== ==================== ======
 Figure                                         Value                Run
 ============================================== ==================== ======
-engine setup slack at SS                       +39.6 ps             S20
-engine hold slack at FF                        +10.25 ps            S20
-flat setup at SS and hold at FF, both levels   +39.7 ps, +10.1 ps   FT19
-slice setup and hold slack                     +108.8 ps, +7.06 ps  S19
-worst slice port margin to its budget          74.2 ps              FT19
+engine setup slack at SS                       +36.7 ps             S22
+engine hold slack at FF                        +7.59 ps             S22
+flat setup at SS and hold at FF, both levels   +36.6 ps, +7.8 ps    FT21
+slice setup and hold slack                     +108.8 ps, +7.06 ps  S21
+worst slice port margin to its budget          76.8 ps              FT21
 ============================================== ==================== ======
 
 Note that a model leaves out path exceptions given with ``-through`` or
@@ -259,8 +262,8 @@ target is at most 7,500 cycles a column.
 ======================================== ======== ============
 Column                                   Cycles   Run
 ======================================== ======== ============
-random 32-bit keys                       6,421    B1, S19, S20
-identifier (key equal to row)            5,935    B1, S20
+random 32-bit keys                       6,421    B1, S21, S22
+identifier (key equal to row)            5,935    B1, S22
 ======================================== ======== ============
 
 Hand-off files
@@ -308,7 +311,7 @@ on the south edge on M5, and its supply pins are 20 M6 straps of each net,
 0.288 um wide, from x 1.08 to 92.88. It routes on M1 to M6 and blocks all six
 layers over its outline, so the top routes over it on M7 alone. The slice's
 registers sit about 197 ps behind its ``clk`` pin on average at SS inside the
-engine (196.6 to 198.2 ps over the four copies, run OC10), which the engine's
+engine (196.3 to 197.7 ps over the four copies, run OC12), which the engine's
 tree balances.
 
 The engine places the four copies by these rules:
@@ -319,7 +322,7 @@ The engine places the four copies by these rules:
   so that every slice turns its crossbar ports towards the hub.
 - Their origins stand twelve M7 strap pitches (103.68 um) apart, at x 49.680,
   153.360, 257.048 and 360.728 um and y 61.290 um, the mirrored copies
-  snapped to the tracks. That leaves channels of 9.68 to 9.69 um (run OC10)
+  snapped to the tracks. That leaves channels of 9.68 to 9.69 um (run OC12)
   against at most 12 um.
 - Each origin puts the slice's M5 pins on the top's M5 tracks (0.048 um
   pitch), for R0 on a step of 0.432 um (eight sites), and for MY shifted so
@@ -377,17 +380,17 @@ build's copy of the frozen one, and the constraints and budgets are
 unchanged.
 ``make handoff`` stops with the list of missing files until the ECO is built.
 
-The ECO'd design of release 1.2 was signed off in release candidate R11 (runs
-ES9 and ES10), release 1.1's in R6 (ES3 and ES4) and release 1.0's in R5 (ES1
+The ECO'd design of release 1.2 was signed off in release candidate R13 (runs
+ES11 and ES12), release 1.1's in R6 (ES3 and ES4) and release 1.0's in R5 (ES1
 and ES2). Their figures differ from the frozen design's only here:
 
 =================================== ===================== ===================== =====================
-Figure                              Frozen, 1.2 (S19,     ECO'd, 1.2 (ES9,      ECO'd, 1.1 (ES3,
-                                    S20, FT19)            ES10, FT20)           ES4, FT9)
+Figure                              Frozen, 1.2 (S21,     ECO'd, 1.2 (ES11,     ECO'd, 1.1 (ES3,
+                                    S22, FT21)            ES12, FT22)           ES4, FT9)
 =================================== ===================== ===================== =====================
 slice setup slack, SS               +108.8 ps             +105.1 ps             +61.2 ps
 slice hold slack, FF                +7.06 ps              +8.17 ps              +9.5 ps
-flat hold slack, FF                 +10.1 ps              +10.1 ps              +13.1 ps
+flat hold slack, FF                 +7.8 ps               +7.8 ps               +13.1 ps
 slice power (estimate)              78.84 mW              78.87 mW              79.38 mW
 worst column cycles                 6,421                 6,447 (descending     6,447 (descending
                                                           signed workload)      signed workload)
@@ -398,5 +401,5 @@ flops on no scan chain, per slice   0                     0                     
 Release 1.0's ECO'd slice left its four ECO registers on no chain. In release
 1.2 the scan ECO added no cell: it swapped the four registers for scan flops
 and moved two of them, and its new hops in all four slice copies have at least
-13.8 ps of hold slack at FF in the shift mode (FT20; release 1.1: 29.0 ps,
+13.8 ps of hold slack at FF in the shift mode (FT22; release 1.1: 29.0 ps,
 FT9).

@@ -473,7 +473,8 @@ hand in the view beyond the budgets, and the routed repair aims 20 ps above
 setup in five rounds: global route then ended +11.4 ps, the final layout
 +32.6 ps at SS, and every interface at least 74.9 ps inside its budget in flat
 timing on the flow's parasitics (trial H14b; sign-off's slack check alone:
-+39.6 ps, run SL1).
++39.6 ps, run SL1). Release candidate R13's engine ended +12.5 ps at SS on
+the flow's parasitics and +36.7 ps in sign-off (S22).
 
 *SRAM clock latency.* Release 1.1 held the SRAM clock pins off the tree and
 hung each on a copy of its nearest leaf buffer, placed at the pin. That copy
@@ -489,9 +490,9 @@ The clock tree stage writes the SRAM pins' offsets on the placement estimate
 (``final/sram_clock.rpt``), which the project's target check judges. In
 trial H5 the slice's sixteen pins lay +0.9 to +7.6 ps from the mean at FF and
 +1.2 to +6.1 ps at SS, the engine's two staging macros -8.4 to -6.9 ps at FF.
-On release candidate R11's final layouts the slice's pins lie +0.4 to +7.0 ps
-from the mean at FF and +0.6 to +5.3 ps at SS, the engine's +6.5 to +9.0 ps at
-FF (run OC10).
+On release candidate R13's final layouts the slice's pins lie +0.4 to +7.0 ps
+from the mean at FF and +0.6 to +5.3 ps at SS, the engine's -6.8 to -0.9 ps at
+FF and -10.9 to -5.1 ps at SS (run OC12).
 
 An SRAM clocked earlier captures its inputs earlier and launches its read data
 earlier. With the hold buffers gone from its inputs as well, setup into the

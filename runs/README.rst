@@ -66,6 +66,8 @@ H14a     (trial) rse_engine   final, extracted   +37.6     0         +10.3     0
 H14b     630c3a4 rse_engine   final, extracted   +32.6     0         +10.4     0        0         73.9%   50,476 (114,752 in all)
 R11      f1ed882 rse_slice    final, extracted   +103.4    0         +8.6      0        0         52.6%   16,069
 R11      f1ed882 rse_engine   final, extracted   +32.6     0         +10.4     0        0         73.9%   50,476 (114,752 in all)
+R13      6ed91a6 rse_slice    final, extracted   +103.4    0         +8.6      0        0         52.6%   16,069
+R13      6ed91a6 rse_engine   final, extracted   +12.5     0         +11.3     0        0         74.0%   51,975 (116,251 in all)
 ======== ======= ============ ================== ========= ========= ========= ======== ========= ======= =================
 
 From F16 on, WNS is the setup slack at SS and hold the slack at FF after the
@@ -90,7 +92,9 @@ candidate of release 1.1, made by ``make -j 2 signoff`` in a clean clone of
 commit 81afbc6: both frozen levels and the first ECO as in R5, and the scan
 ECO's DEF equal to SE0's. R11 is the release candidate of release 1.2, made by ``make -j 2
 signoff`` in a clean clone of commit f1ed882; it has the cell counts and flow
-slack of R9's slice and H14b's engine. F16 and F32 ran the whole slice flow with ``INFLIGHT``
+slack of R9's slice and H14b's engine. R13 is the release candidate after
+the engine top's ``STATUS.QUEUED`` change, made the same way from commit
+6ed91a6; its slice equals R11's. F16 and F32 ran the whole slice flow with ``INFLIGHT``
 set by hand. R1 is the build that the sign-off runs below judged, made from
 sources equal to commit ab8bbc9 (the sign-off records a checksum of each).
 
@@ -398,6 +402,42 @@ RS24        f6a26a0 engine ECO   as RS21                                        
 HO4         f6a26a0 both         ``make -j 4 handoff`` in R12's build             exit 0; 72 files with manifests
 F3          58eb465 rse_engine   ``--only faults`` in R12's build, release flags  6 of 6 faults fail their checks
                                  removed in a scratch copy of the configuration
+B2          44d41a1 rse_engine   bench of 6ed91a6 on the RTL before the queued    FAIL as due: QUEUED 0 where 1 (three
+                                 count change                                     reads), full queue QUEUED 4 where 5
+B3          6ed91a6 rse_engine   lock, design, bench                              pass, 14 of 14 items in 25 s
+R13         6ed91a6 both         clean ``make -j 2 signoff`` (no ``--record``)    four SIGNOFF PASS in 61 minutes;
+                                                                                  records within tolerance of R11's;
+                                                                                  exit 2 on OC12's one miss
+S21         6ed91a6 rse_slice    whole sign-off of R13                            SIGNOFF PASS, 29 checks; as S19
+ES11        6ed91a6 slice ECO    whole sign-off of R13's ECO'd slice              SIGNOFF PASS, 30 checks; as ES9
+S22         6ed91a6 rse_engine   whole sign-off of R13                            SIGNOFF PASS, 30 checks; setup
+                                                                                  +36.7 ps, hold +7.59 ps; area
+                                                                                  7,833.6 um2, 361.46 mW
+ES12        6ed91a6 engine ECO   whole sign-off of R13's ECO'd engine             SIGNOFF PASS, 31 checks; as S22,
+                                                                                  361.56 mW; frozen 0 changes
+FT21        6ed91a6 both         flat timing of R13 on sign-off's parasitics      pass: setup +36.6 ps (SS), hold
+                                                                                  +7.8 ps (FF); interfaces at least
+                                                                                  76.8 ps inside their budgets
+FT22        6ed91a6 both         flat timing of R13 after the ECOs                pass, as FT21 within 0.1 ps
+OC12        6ed91a6 both         own checks of R13                                every check passes but one target:
+                                                                                  slice utilization 52.56%; engine
+                                                                                  registers clocked 427.1 ps at SS
+OC13        6ed91a6 both         own checks of R13 after the ECOs                 pass
+F4          6ed91a6 rse_engine   ``--only faults`` in R13's build, release flags  6 of 6 faults fail their checks
+                                 removed in a scratch copy of the configuration
+HB1         6ed91a6 rse_engine   ``make hold_breakdown_engine`` in R13's build    top: 11,783 cells added after
+                                                                                  placement repair, 7,452 removed
+RS25        6ed91a6 rse_slice    ``make -j 4 release`` in R13's build             SIGNOFF PASS, 30 checks; 3 faults
+                                                                                  fail their checks
+RS26        6ed91a6 rse_engine   as RS25                                          SIGNOFF PASS, 31 checks; 6 faults
+                                                                                  fail their checks
+RS27        6ed91a6 slice ECO    as RS25                                          SIGNOFF PASS, 31 checks; 1 fault
+                                                                                  fails its check
+RS28        6ed91a6 engine ECO   as RS25                                          SIGNOFF PASS, 32 checks; 1 fault
+                                                                                  fails its check
+HO5         6ed91a6 both         ``make -j 4 handoff`` in R13's build             exit 0; 72 files with manifests
+VR1         6ed91a6 rse_engine   HO5's frozen timing views read, linked and       pass: ``clk`` to ``perm_valid``
+                                 timed in OpenSTA at SS, TT and FF                594.8, 419.6 and 319.3 ps
 =========== ======= ============ ================================================ =====================================
 
 Records
@@ -423,3 +463,5 @@ Records
 - Hold repair recovery and release 1.2: the hold margin's derivation, the
   trials at global route and on the final layout, the checks seen to fail,
   the mutant draws at the release bars, and release candidate R7.
+- STATUS.QUEUED and release candidate R13: the failing test, the engine laid
+  out again, its sign-off against R11's, and its later clock arrival.

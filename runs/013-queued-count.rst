@@ -116,8 +116,32 @@ The spread stays within the bound, and sign-off and flat timing pass, but the
 chip sees the longer insertion in the engine's timing views. Setup and slew
 repair added 10,473 cells to the top after placement repair, 9,935 of them at
 the tree stage (R11: 7,270 in all), and the net cell growth after placement
-repair rose from +6,360 to +8,631 for the whole engine. The cause of the deeper tree was not isolated, because R11's tree
-log was lost with its build. No flow setting was changed for R13.
+repair rose from +6,360 to +8,631 for the whole engine. No flow setting was
+changed for R13.
+
+To find the cause of the later clock, run TR1 built the engine of commit
+c93b119 (R11's RTL, and the same flow, constraints and slice as R13) in a
+scratch build up to the clock tree stage. Its tree log and R13's differ as
+follows:
+
+================================== ==================== ====================
+Clock tree stage, ``clk``          R11's RTL (TR1)      R13
+================================== ==================== ====================
+buffers, levels                    316, 8               406, 10
+latency on the placement estimate  132.8 to 325.0 ps    207.6 to 412.7 ps
+clock cells, both clocks           158 LVT, 172 RVT     413 RVT
+``pclk`` latency                   69.8 to 70.7 ps      95.6 to 96.5 ps
+================================== ==================== ====================
+
+For R13's netlist the tree builder kept to one buffer family, with the note
+"Sign-off wants the ways from a clock to its registers alike, so the tree
+keeps to the families of BUFx10_ASAP7_75t_R" (CTS-0934), and built the whole
+tree, ``pclk``'s too, from the slower RVT buffers. For R11's netlist it mixed
+LVT and RVT buffers and gave no such note. The slower buffers and the two
+extra levels account for the later arrival. R13's tree balances the levels
+more closely (spread 11.4 ps against R11's 24.0 ps at SS). The flow
+names no buffer list, so which way the builder goes is its own choice; a
+``-buf_list`` would pin it, and was not tried.
 
 ``make hold_breakdown_engine`` on R13's build (run HB1) gives the top's cells
 added after placement repair, against R11's from the hold recovery record:
@@ -159,7 +183,8 @@ What was not run or stays open
 
 - R13's records were not written to ``runs/signoff.csv`` (no ``--record``).
 - The slice's utilization misses its band as in R11 (OC12).
-- The cause of the engine's later clock arrival is not known.
+- The tree builder's choice of buffer family is not pinned by the flow, so
+  the engine's clock insertion can move by about 100 ps between netlists.
 - The ECO patches and scripts in ``eco/`` and ``flow/eco/`` are all still
   needed: they change the slice, which did not change. No engine ECO was made
   for the change, and none of the engine's earlier scripts fell out of use.

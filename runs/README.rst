@@ -438,6 +438,10 @@ RS28        6ed91a6 engine ECO   as RS25                                        
 HO5         6ed91a6 both         ``make -j 4 handoff`` in R13's build             exit 0; 72 files with manifests
 VR1         6ed91a6 rse_engine   HO5's frozen timing views read, linked and       pass: ``clk`` to ``perm_valid``
                                  timed in OpenSTA at SS, TT and FF                594.8, 419.6 and 319.3 ps
+CI14        2f5d3d3 both         ``.ci/run`` on a clean clone, empty HOME         pass in 11 min 0 s
+TR1         c93b119 rse_engine   R11's RTL through the clock tree stage in a      ``clk`` tree of 316 buffers in 8
+                                 scratch build with R13's slice                   levels, LVT and RVT mixed; R13's 406
+                                                                                  in 10, all RVT
 =========== ======= ============ ================================================ =====================================
 
 Records

@@ -292,7 +292,8 @@ Bits   Field          Meaning
 7      ``DISCARD``    an aborted batch is being discarded
 8      ``STREAM``     a permutation is being streamed
 18:16  ``QUEUED``     commands whose columns the core has not received in full (0 to 5):
-                      those in the queue and the one that waits for its column
+                      those entering or in the queue and the one that waits for its
+                      column
 ====== ============== ===================================================================
 
 ERRORS

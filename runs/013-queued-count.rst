@@ -49,10 +49,13 @@ Release candidate R13
 R13 is one ``make -j 2 signoff`` in a clean clone of commit 6ed91a6 with an
 empty build folder, without ``--record``, started at 01:15 UTC; it ran 61
 minutes and exited 2, on the slice's utilization alone, as R11 did. The slice
-and the ECO'd slice came out as R11's, figure for figure. ``runs/signoff.csv``
-still holds R11's figures, and R13's engine records lie within their
-tolerance of them (setup 36.69 against 39.62 ps, cell area 7,833.6 against
-7,768.2 um2).
+and the ECO'd slice came out as R11's, figure for figure. R13's engine
+figures lay within the record's tolerance of R11's (setup 36.69 against
+39.62 ps, cell area 7,833.6 against 7,768.2 um2). After the release runs, the
+two engine configurations were signed off again in R13's build with
+``--record`` (runs S23 and ES13, SIGNOFF PASS with the same figures), which
+renewed the engine rows of ``runs/signoff.csv``; the slice rows stay R11's,
+which R13's equal.
 
 ========== ============== ================================================================
 Run        Configuration  Result
@@ -181,7 +184,6 @@ FF, and clock tree paths of 343.3 to 410.0 ps for ``clk`` at SS.
 What was not run or stays open
 ------------------------------
 
-- R13's records were not written to ``runs/signoff.csv`` (no ``--record``).
 - The slice's utilization misses its band as in R11 (OC12).
 - The tree builder's choice of buffer family is not pinned by the flow, so
   the engine's clock insertion can move by about 100 ps between netlists.

@@ -442,6 +442,10 @@ CI14        2f5d3d3 both         ``.ci/run`` on a clean clone, empty HOME       
 TR1         c93b119 rse_engine   R11's RTL through the clock tree stage in a      ``clk`` tree of 316 buffers in 8
                                  scratch build with R13's slice                   levels, LVT and RVT mixed; R13's 406
                                                                                   in 10, all RVT
+S23         2f5d3d3 rse_engine   whole sign-off of R13's build, ``--record``,     SIGNOFF PASS, 29 checks (record
+                                 ``-j 4``                                         written); figures as S22
+ES13        2f5d3d3 engine ECO   whole sign-off of R13's ECO'd engine,            SIGNOFF PASS, 30 checks (record
+                                 ``--record``, ``-j 4``                           written); figures as ES12
 =========== ======= ============ ================================================ =====================================
 
 Records

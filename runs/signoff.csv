@@ -1,35 +1,35 @@
 name,figure,value
 rse_engine,bench_column_cycles,6421
 rse_engine,bench_identifier_column_cycles,5935
-rse_engine,cell_area_um2,7768.25
+rse_engine,cell_area_um2,7833.6
 rse_engine,core_area_um2,103883
 rse_engine,die_area_um2,105364
 rse_engine,excepted_endpoints,336
 rse_engine,exceptions,14
-rse_engine,hold_slack_ns,0.01025
+rse_engine,hold_slack_ns,0.00759
 rse_engine,max_delays_ns,1
 rse_engine,period_ns,1
-rse_engine,power_mw,360.501
-rse_engine,setup_slack_ns,0.039621
-rse_engine,synth_cells,40137
+rse_engine,power_mw,361.461
+rse_engine,setup_slack_ns,0.03669
+rse_engine,synth_cells,40178
 rse_engine,timed_endpoints,48440
-rse_engine,wire_length_um,972284
+rse_engine,wire_length_um,972827
 rse_engine_eco,bench_column_cycles,6421
 rse_engine_eco,bench_descending_identifier_column_cycles,3185
 rse_engine_eco,bench_identifier_column_cycles,5935
-rse_engine_eco,cell_area_um2,7768.25
+rse_engine_eco,cell_area_um2,7833.6
 rse_engine_eco,core_area_um2,103883
 rse_engine_eco,die_area_um2,105364
 rse_engine_eco,excepted_endpoints,336
 rse_engine_eco,exceptions,14
-rse_engine_eco,hold_slack_ns,0.01025
+rse_engine_eco,hold_slack_ns,0.00759
 rse_engine_eco,max_delays_ns,1
 rse_engine_eco,period_ns,1
-rse_engine_eco,power_mw,360.599
-rse_engine_eco,setup_slack_ns,0.039621
-rse_engine_eco,synth_cells,40137
+rse_engine_eco,power_mw,361.559
+rse_engine_eco,setup_slack_ns,0.03669
+rse_engine_eco,synth_cells,40178
 rse_engine_eco,timed_endpoints,48472
-rse_engine_eco,wire_length_um,972284
+rse_engine_eco,wire_length_um,972827
 rse_slice,bench_column_cycles,6421
 rse_slice,bench_identifier_column_cycles,5935
 rse_slice,cell_area_um2,3219.37

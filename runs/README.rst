@@ -446,6 +446,7 @@ S23         2f5d3d3 rse_engine   whole sign-off of R13's build, ``--record``,   
                                  ``-j 4``                                         written); figures as S22
 ES13        2f5d3d3 engine ECO   whole sign-off of R13's ECO'd engine,            SIGNOFF PASS, 30 checks (record
                                  ``--record``, ``-j 4``                           written); figures as ES12
+CI15        76c2f80 both         ``.ci/run`` on a clean clone, empty HOME         pass in 11 min 42 s
 =========== ======= ============ ================================================ =====================================
 
 Records

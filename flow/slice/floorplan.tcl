@@ -14,11 +14,12 @@ set row_height 0.270
 # Outline
 # The width is the slice's share of the engine's row of slices and carries every port on the south edge.
 # The height is sized for 54% at the final layout: synthesis area grows by the scan swap, hold buffers
-# on the SRAM inputs, repair, the clock tree and the taps, which came to 42% at INFLIGHT 48.
+# on the SRAM inputs, repair, the clock tree and the taps. The growth is that of this flow's final
+# layout, 3,317 um2 of cells and taps from 2,482 um2 after synthesis (run R13).
 set die_width 94.0
 set die_margin 1.08
 set target_utilization 0.54
-set placed_growth 1.42
+set placed_growth 1.336
 
 set macros {}
 set macro_area 0.0

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set chains $env(CHECK_CHAINS)
 set faults {}
 
-# Loads reached from a net through buffers and inverters: {iterm_or_port inversions}
+# Loads reached from a net through the kit's buffers (BUF, HB) and inverters (INV, and CKINVDC, which
+# timing repair also puts on data nets): {iterm_or_port inversions}
 proc reached {net inversions} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -23,10 +24,10 @@ proc reached {net inversions} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+        if {[regexp {^(BUF|HB|INV|CKINVDC)} $master_name]} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
-            set step [string match INV* $master_name]
+            set step [regexp {^(INV|CKINVDC)} $master_name]
             set found [concat $found [reached $output [expr {$inversions + $step}]]]
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list $iterm $inversions]

@@ -1,10 +1,10 @@
 Caribou-RSE integration
 =======================
 
-``rse_engine`` is a hard macro of 457.488 by 230.310 um in ASAP7 that sorts a
+``rse_engine`` is a hard macro of 457.488 by 225.990 um in ASAP7 that sorts a
 batch of up to 4,096 rows by up to eight key columns at 1.0 GHz and returns
 the row permutation. It holds four sort slices (``rse_slice``), 58 SRAM macros
-and about 115,000 routed cells, and it is signed off on its own. A chip places
+and about 117,000 routed cells, and it is signed off on its own. A chip places
 it as a block, joins its pins on the west, east and south edges, and feeds its
 supply through M7 straps that run over its whole height. Eight engines are
 independent of one another, and each needs its own column stream, permutation
@@ -12,12 +12,13 @@ stream and APB port.
 
 What the ports and registers do is defined in the Caribou-RSE interface, and
 how the engine is built in the Caribou-RSE specification. The figures below
-are those of release candidate R13 (commit 6ed91a6, release 1.2) unless
-another run is named. Release 1.2 keeps the constraints, the outlines, the pins
-and the port budgets of release 1.1, re-lays out both levels with less hold
-repair (the specification's Hold repair and clock latency section), and
-changes the engine top's ``STATUS.QUEUED`` count (the interface's STATUS
-table).
+are those of release candidate R15 (commit 7cffea8, release 1.2) unless
+another run is named. Release 1.2 keeps the constraints, the pin edges and
+the port budgets of release 1.1, re-lays out both levels with less hold
+repair (the specification's Hold repair and clock latency section), sizes the
+slice for 54% utilization at that smaller area, so that the engine is 4.32 um
+lower than release 1.1's 457.488 by 230.310 um, and changes the engine top's
+``STATUS.QUEUED`` count (the interface's STATUS table).
 Every timing, power and drop figure rests on the kit's SRAM views, which are
 typical only, and is therefore an estimate.
 
@@ -35,19 +36,19 @@ no antenna figures.
 ====== ================================================ ===== ====== ====================
 Edge   Ports                                            Pins  Layers Position (um)
 ====== ================================================ ===== ====== ====================
-west   ``col_valid``, ``col_ready``, ``col_last``,      131   M4, M6 y 27.4 to 56.3
+west   ``col_valid``, ``col_ready``, ``col_last``,      131   M4, M6 y 27.4 to 52.0
        ``col_data[127:0]``
-east   ``perm_valid``, ``perm_ready``, ``perm_last``,   131   M4, M6 y 20.8 to 56.5
+east   ``perm_valid``, ``perm_ready``, ``perm_last``,   131   M4, M6 y 24.0 to 51.9
        ``perm_data[127:0]``
 south  ``apb_*``, ``pclk``, ``presetn``,                85    M3, M5 x 2.0 to 49.3
        ``scan_in[20]``, ``scan_out[20]``
-south  ``rst_n``, ``scan_en``                           2     M3, M5 x 218.8
+south  ``scan_en``, ``rst_n``                           2     M3, M5 x 218.7, 219.7
 south  ``clk``                                          1     M5     x 228.7
 south  ``scan_in[19:0]``, ``scan_out[19:0]``            40    M3, M5 see Scan chains
 ====== ================================================ ===== ====== ====================
 
 VDD and VSS each have 58 pin shapes on M7, running north to south. Of each
-net, 57 are straps 0.544 um wide over the full height (y 1.071 to 229.239),
+net, 57 are straps 0.544 um wide over the full height (y 1.071 to 224.919),
 and the last is a 0.16 um strap at the east edge from y 53.776. The straps
 stand in VSS and VDD pairs every 8.64 um, the first VSS at x 0.824 and the
 first VDD at x 1.912. Each slice has a pair astride its middle and one more
@@ -96,24 +97,24 @@ After power-up either reset may be asserted alone at any time, as the
 interface's Resets section describes.
 
 The engine's clock tree balances its band registers against each slice's mean
-register latency. At SS the engine's registers are clocked 427.1 ps after the
-``clk`` pin on average and the slices' 415.8 to 427.2 ps after it (run OC12).
+register latency. At SS the engine's registers are clocked 473.4 ps after the
+``clk`` pin on average and the slices' 453.6 to 463.4 ps after it (run OC16).
 The timing views give the insertion as clock tree paths, here for the rising
-edge at the smallest input slew (release 1.2's frozen views of run HO5, taken
+edge at the smallest input slew (release 1.2's frozen views of run HO6, taken
 from the views' minimum and maximum clock tree path arcs):
 
 ====== ========================== ==========================
 Corner ``clk``, min to max (ps)   ``pclk``, min to max (ps)
 ====== ========================== ==========================
-SS     343.3 to 410.0             69.4 to 75.0
-TT     248.1 to 301.6             51.3 to 55.7
-FF     192.8 to 239.4             40.9 to 44.7
+SS     383.2 to 440.2             68.0 to 74.6
+TT     279.7 to 319.4             49.8 to 55.1
+FF     218.1 to 251.4             39.2 to 44.0
 ====== ========================== ==========================
 
-The ECO'd views differ by at most 0.04 ps. The views must be timed with
+The ECO'd views differ by at most 0.2 ps. The views must be timed with
 propagated clocks, so that the insertion enters every arc. Read back, linked
-and timed in OpenSTA with propagated clocks (run VR1), the frozen views give
-594.8 ps (SS), 419.6 ps (TT) and 319.3 ps (FF) from ``clk`` to
+and timed in OpenSTA with propagated clocks (run VR2), the frozen views give
+660.1 ps (SS), 460.7 ps (TT) and 347.3 ps (FF) from ``clk`` to
 ``perm_valid``.
 
 Port budgets
@@ -134,7 +135,7 @@ every port, in shift mode                          both     4.0        4.0
 ============================================ ===== ======== ========== ===========
 
 For example, if the chip clocks its register that drives ``col_data`` level
-with the engine's registers, 427.1 ps after the engine's ``clk`` pin at SS,
+with the engine's registers, 473.4 ps after the engine's ``clk`` pin at SS,
 that register's clock-to-output and the wires to the pin have 400 ps.
 
 The project's constraints (``rse_engine.func.sdc`` and ``rse_engine.shift.sdc``)
@@ -147,7 +148,7 @@ count from two different registers). Each written file was read in a fresh
 session, and gave the same slack, to 0.001 ps, on every path from an input
 and to an output as the project's constraints gave in the same layout at
 the same corner; ``make handoff`` hands over no file that differs (runs HO2,
-HO3, HO4 and HO5).
+HO3, HO4, HO5 and HO6).
 In a trial, naming another register moved those slacks by up to 3.8 ps,
 and the comparison failed (run HS1).
 
@@ -163,7 +164,7 @@ chain of odd length ends on an inverter. A flush therefore leaves
 ``scan_out`` as it entered ``scan_in``. From release 1.1 each slice's chain 0
 also holds the four registers of the descending and signed ECO (the column's
 flags and digit count), which the scan ECO put on it. Every chain flushed at
-both levels in runs OC12 and OC13.
+both levels in runs OC16 and OC17.
 
 ========== ======== ============ ================== ======================
 Chains     Clock    Through      Flops              Ports at x (um)
@@ -192,21 +193,21 @@ The specification's static drop is 3% per rail for the engine, shared as
 1.5% for the top, measured from the engine's M7 pins to the slices' supply
 pins, and 1.5% inside the slice. The two levels' drops are added per rail by
 the project's own check. The engine thus takes 3% of each rail from its M7
-pins down, and uses 1.71%. Whatever the chip's grid, bumps and package drop
+pins down, and uses 1.79%. Whatever the chip's grid, bumps and package drop
 before the M7 pins comes on top and is the chip's share.
 
 =================================== ========== ========== ======
 Drop                                VDD        VSS        Run
 =================================== ========== ========== ======
-inside the slice                    0.71%      0.69%      S21
-top, from M7 pins to slice pins     1.00%      1.00%      S22
-both levels added                   1.71%      1.69%      OC12
+inside the slice                    0.74%      0.73%      S26
+top, from M7 pins to slice pins     1.05%      1.05%      S27
+both levels added                   1.79%      1.78%      OC16
 =================================== ========== ========== ======
 
-An engine draws 361.5 mW at TT on the testbench's workload (run S22). Of
-that, 333.0 mW is in the four slices, each counted with the 78.84 mW of its own
-run (S21), and the two staging macros. The SRAMs' power comes only from their
-views and the sign-off's figure for each macro. That is about 0.52 A at 0.70 V
+An engine draws 360.3 mW at TT on the testbench's workload (run S27). Of
+that, 332.6 mW is in the four slices, each counted with the 78.73 mW of its own
+run (S26), and the two staging macros. The SRAMs' power comes only from their
+views and the sign-off's figure for each macro. That is about 0.51 A at 0.70 V
 for each engine, and 2.88 W for eight (release 1.1: 363.7 mW an engine).
 
 Timing views
@@ -223,15 +224,15 @@ timed by its own view of the same corner.
 ====== ================ ======================== ============
 Corner Conditions       File                     Size (bytes)
 ====== ================ ======================== ============
-SS     0.63 V, 100 C    ``rse_engine_ss.lib``    935,635
-TT     0.70 V, 25 C     ``rse_engine_tt.lib``    954,659
-FF     0.77 V, 0 C      ``rse_engine_ff.lib``    958,652
+SS     0.63 V, 100 C    ``rse_engine_ss.lib``    956,788
+TT     0.70 V, 25 C     ``rse_engine_tt.lib``    954,093
+FF     0.77 V, 0 C      ``rse_engine_ff.lib``    1,012,983
 ====== ================ ======================== ============
 
-The sizes are those of release 1.2's frozen views (HO5). Every view has 390
+The sizes are those of release 1.2's frozen views (HO6). Every view has 390
 pins (204 inputs, 186 outputs), and each of release 1.2's frozen views was
-read back, linked and timed in OpenSTA (VR1), as R3's were. The LEF (65,804
-bytes in HO5) has the same 390 pins and the two supply pins.
+read back, linked and timed in OpenSTA (VR2), as R3's were. The LEF (65,799
+bytes in HO6) has the same 390 pins and the two supply pins.
 
 Every engine port is registered, and no port arc passes an SRAM (traced on
 R3's netlist), so the arcs of the views do not rest on the SRAM views. The
@@ -240,11 +241,11 @@ figures of the engine's own sign-off do, and are estimates:
 ============================================== ==================== ======
 Figure                                         Value                Run
 ============================================== ==================== ======
-engine setup slack at SS                       +36.7 ps             S22
-engine hold slack at FF                        +7.59 ps             S22
-flat setup at SS and hold at FF, both levels   +36.6 ps, +7.8 ps    FT21
-slice setup and hold slack                     +108.8 ps, +7.06 ps  S21
-worst slice port margin to its budget          76.8 ps              FT21
+engine setup slack at SS                       +47.5 ps             S27
+engine hold slack at FF                        +10.72 ps            S27
+flat setup at SS and hold at FF, both levels   +47.5 ps, +10.7 ps   FT25
+slice setup and hold slack                     +120.8 ps, +5.46 ps  S26
+worst slice port margin to its budget          65.1 ps              FT25
 ============================================== ==================== ======
 
 Note that a model leaves out path exceptions given with ``-through`` or
@@ -262,8 +263,8 @@ target is at most 7,500 cycles a column.
 ======================================== ======== ============
 Column                                   Cycles   Run
 ======================================== ======== ============
-random 32-bit keys                       6,421    B1, S21, S22
-identifier (key equal to row)            5,935    B1, S22
+random 32-bit keys                       6,421    B1, S26, S27
+identifier (key equal to row)            5,935    B1, S27
 ======================================== ======== ============
 
 Hand-off files
@@ -306,12 +307,12 @@ engine was built and signed off with.
 Slice
 -----
 
-The slice is 94.000 by 167.940 um. Its 673 signal pins (672 and ``clk``) lie
-on the south edge on M5, and its supply pins are 20 M6 straps of each net,
+The slice is 94.000 by 163.620 um. Its 673 signal pins (672 and ``clk``) lie
+on the south edge on M5, and its supply pins are 19 M6 straps of each net,
 0.288 um wide, from x 1.08 to 92.88. It routes on M1 to M6 and blocks all six
 layers over its outline, so the top routes over it on M7 alone. The slice's
-registers sit about 197 ps behind its ``clk`` pin on average at SS inside the
-engine (196.3 to 197.7 ps over the four copies, run OC12), which the engine's
+registers sit about 218 ps behind its ``clk`` pin on average at SS inside the
+engine (217.1 to 218.4 ps over the four copies, run OC16), which the engine's
 tree balances.
 
 The engine places the four copies by these rules:
@@ -322,7 +323,7 @@ The engine places the four copies by these rules:
   so that every slice turns its crossbar ports towards the hub.
 - Their origins stand twelve M7 strap pitches (103.68 um) apart, at x 49.680,
   153.360, 257.048 and 360.728 um and y 61.290 um, the mirrored copies
-  snapped to the tracks. That leaves channels of 9.68 to 9.69 um (run OC12)
+  snapped to the tracks. That leaves channels of 9.68 to 9.69 um (run OC16)
   against at most 12 um.
 - Each origin puts the slice's M5 pins on the top's M5 tracks (0.048 um
   pitch), for R0 on a step of 0.432 um (eight sites), and for MY shifted so
@@ -380,26 +381,26 @@ build's copy of the frozen one, and the constraints and budgets are
 unchanged.
 ``make handoff`` stops with the list of missing files until the ECO is built.
 
-The ECO'd design of release 1.2 was signed off in release candidate R13 (runs
-ES11 and ES12), release 1.1's in R6 (ES3 and ES4) and release 1.0's in R5 (ES1
+The ECO'd design of release 1.2 was signed off in release candidate R15 (runs
+ES16 and ES17), release 1.1's in R6 (ES3 and ES4) and release 1.0's in R5 (ES1
 and ES2). Their figures differ from the frozen design's only here:
 
 =================================== ===================== ===================== =====================
-Figure                              Frozen, 1.2 (S21,     ECO'd, 1.2 (ES11,     ECO'd, 1.1 (ES3,
-                                    S22, FT21)            ES12, FT22)           ES4, FT9)
+Figure                              Frozen, 1.2 (S26,     ECO'd, 1.2 (ES16,     ECO'd, 1.1 (ES3,
+                                    S27, FT25)            ES17, FT26)           ES4, FT9)
 =================================== ===================== ===================== =====================
-slice setup slack, SS               +108.8 ps             +105.1 ps             +61.2 ps
-slice hold slack, FF                +7.06 ps              +8.17 ps              +9.5 ps
-flat hold slack, FF                 +7.8 ps               +7.8 ps               +13.1 ps
-slice power (estimate)              78.84 mW              78.87 mW              79.38 mW
+slice setup slack, SS               +120.8 ps             +119.3 ps             +61.2 ps
+slice hold slack, FF                +5.46 ps              +6.52 ps              +9.5 ps
+flat hold slack, FF                 +10.7 ps              +10.7 ps              +13.1 ps
+slice power (estimate)              78.73 mW              78.76 mW              79.38 mW
 worst column cycles                 6,421                 6,447 (descending     6,447 (descending
                                                           signed workload)      signed workload)
-slice cells                         16,069                16,085                19,722
+slice cells                         16,008                16,024                19,722
 flops on no scan chain, per slice   0                     0                     0
 =================================== ===================== ===================== =====================
 
 Release 1.0's ECO'd slice left its four ECO registers on no chain. In release
 1.2 the scan ECO added no cell: it swapped the four registers for scan flops
-and moved two of them, and its new hops in all four slice copies have at least
-13.8 ps of hold slack at FF in the shift mode (FT22; release 1.1: 29.0 ps,
-FT9).
+and moved three of them by at most 1.9 um, and its new hops in all four slice
+copies have at least 22.2 ps of hold slack at FF in the shift mode (FT26;
+release 1.1: 29.0 ps, FT9).

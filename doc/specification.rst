@@ -290,7 +290,7 @@ cells at synthesis                12,658              40,280 at the top
 cells placed (first placement)    14,547              113,835 in all
 cells placed (release run R2)     14,939              108,359 in all
 cells routed (release run R2)     19,706              131,411 in all
-outline (release run R2)          94.0 x 167.94 um    457.49 x 230.31 um
+outline (release candidate R15)   94.0 x 163.62 um    457.49 x 225.99 um
 signal pins                       672 on the south    390
                                   edge (M5)
 ================================= =================== =====================
@@ -329,7 +329,7 @@ figure that rests on them is an estimate and is timed with a 10% derate.
 Floorplan
 ---------
 
-The top is about 458 by 230 um. The four slices stand in one row along the
+The top is about 457 by 226 um. The four slices stand in one row along the
 north edge, west to east, 103.68 um apart (twelve pitches of the top's M7
 straps), which leaves channels of 9.72 um. Below them a band of about
 55 um holds the crossbars, the prefix sum, the sequencer and the command queue,
@@ -341,13 +341,16 @@ east end of the band beside the permutation pins. The farthest path, from
 ``u_slice0`` to ``u_slice3``, runs about 300 um along the band and has a full
 cycle each way.
 
-The slice is about 94 by 171 um at 54% utilization, counted as cells, taps and
+The slice is 94 by 163.62 um at 54% utilization, counted as cells, taps and
 macros over the core of the final layout. Its macros fill the northern part
 with their pin edges facing routing channels, the key banks and counter macros
 nearest the lanes. The lanes and bank logic fill the southern part next to the
 ports. The kit's SRAM inputs need about 50 ps of hold, so each macro pin edge
-keeps room for several hold buffers an input, and the outline is sized from a
-placement that includes them.
+keeps room for several hold buffers an input. The floorplan sizes the height
+from the cell area after synthesis, grown by this flow's factor from synthesis
+to the final layout, which counts the scan flops, the hold buffers, repair,
+the clock tree and the taps (1.336, measured on release candidate R13).
+Release candidate R15's final slice holds 53.89% of its core (run OC16).
 
 Each slice routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6
 straps, and its supply pins are the M6 straps. The top routes to M7 and adds
@@ -454,7 +457,11 @@ exists each chain is regrouped by clock leaf, keeping its flops and its ends:
 in release candidate R7 761 of the slice's 763 padded hops ran between two
 leaves of the tree, and regrouped the slice's chains cross between leaves 394
 times instead of 4,128 and their hops take 54 hold cells instead of 896
-(trial H9).
+(trial H9). The regrouping finds a chain by the buffer that the stitch stage
+puts behind its ``scan_in`` port. Where placement repair has replaced that
+buffer, the chain keeps its stitched order: chains 16 and 17 of release
+candidate R15's engine, and chain 17 when R13's commit was built again (run
+RP1).
 
 *Port budgets at the engine.* The engine's repairs behind the tree read a
 budget view of the slice. Up to release 1.1 it held every port to the 600 ps
@@ -473,8 +480,8 @@ hand in the view beyond the budgets, and the routed repair aims 20 ps above
 setup in five rounds: global route then ended +11.4 ps, the final layout
 +32.6 ps at SS, and every interface at least 74.9 ps inside its budget in flat
 timing on the flow's parasitics (trial H14b; sign-off's slack check alone:
-+39.6 ps, run SL1). Release candidate R13's engine ended +12.5 ps at SS on
-the flow's parasitics and +36.7 ps in sign-off (S22).
++39.6 ps, run SL1). Release candidate R15's engine ended +41.4 ps at SS on
+the flow's parasitics and +47.5 ps in sign-off (S27).
 
 *SRAM clock latency.* Release 1.1 held the SRAM clock pins off the tree and
 hung each on a copy of its nearest leaf buffer, placed at the pin. That copy
@@ -490,9 +497,9 @@ The clock tree stage writes the SRAM pins' offsets on the placement estimate
 (``final/sram_clock.rpt``), which the project's target check judges. In
 trial H5 the slice's sixteen pins lay +0.9 to +7.6 ps from the mean at FF and
 +1.2 to +6.1 ps at SS, the engine's two staging macros -8.4 to -6.9 ps at FF.
-On release candidate R13's final layouts the slice's pins lie +0.4 to +7.0 ps
-from the mean at FF and +0.6 to +5.3 ps at SS, the engine's -6.8 to -0.9 ps at
-FF and -10.9 to -5.1 ps at SS (run OC12).
+On release candidate R15's final layouts the slice's pins lie +0.7 to +8.0 ps
+from the mean at FF and +0.4 to +7.8 ps at SS, the engine's -13.9 to +0.8 ps
+at FF and -13.6 to -6.7 ps at SS (run OC16).
 
 An SRAM clocked earlier captures its inputs earlier and launches its read data
 earlier. With the hold buffers gone from its inputs as well, setup into the

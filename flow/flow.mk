@@ -281,9 +281,11 @@ flat_timing:
 	exit $$status
 
 # Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)
-# The slice's run while the engine is built, the ECO'd slice's beside the engine's, and the ECO'd
-# engine's as soon as the ECO'd slice's is done, beside the engine's: two engine runs of ENGINE_JOBS
-# threads fit in memory side by side, as make release runs them; a third does not. Every check runs even
+# The slice's run while the engine is built, then the engine's, and the ECO'd engine's after it,
+# with the ECO's build and the ECO'd slice's run beside the engine's. Every engine run, here, in make
+# release and in make eco_signoff_engine, holds ENGINE_LOCK while it runs, so that whatever make's -j
+# and whichever targets start them, one engine run at a time holds memory; a second one waits for it.
+# Every check runs even
 # where one before it fails; each run's exit status is kept, and the target fails at the end if
 # any failed. SIGNOFF OPEN (every miss listed as pending) exits 0. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv, to be committed after a change that moves figures.
@@ -291,6 +293,7 @@ JOBS ?= 8
 ENGINE_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS := build/signoff/status
+ENGINE_LOCK := build/engine_run.lock
 SIGNOFF_LEVELS := rse_slice rse_engine rse_slice_eco rse_engine_eco
 
 .PHONY: signoff_slice_run signoff_engine_run signoff_slice_eco_run signoff_engine_eco_run
@@ -302,7 +305,7 @@ signoff_slice_run: slice_gds slice_abstract
 
 signoff_engine_run: engine_gds signoff_slice_run
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine; \
+	flock $(ENGINE_LOCK) signoff run signoff/rse_engine.toml -j $(ENGINE_JOBS) $(SIGNOFF_ARGS) --out build/signoff/rse_engine; \
 	echo $$? > $(SIGNOFF_STATUS)/rse_engine
 
 signoff_slice_eco_run: eco_slice engine_gds
@@ -312,7 +315,7 @@ signoff_slice_eco_run: eco_slice engine_gds
 
 signoff_engine_eco_run: eco_engine_gds eco_abstract signoff_slice_eco_run
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF); \
+	flock $(ENGINE_LOCK) signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF); \
 	echo $$? > $(SIGNOFF_STATUS)/rse_engine_eco
 
 signoff: signoff_engine_run signoff_engine_eco_run
@@ -331,7 +334,7 @@ signoff: signoff_engine_run signoff_engine_eco_run
 # Release runs of all four configurations (make -j 4 release), after make signoff in the same
 # build: the engines' checks read the sign-off folders of the slices, and an own check's fault reads
 # both levels' reports. Each run writes build/release/NAME, so the sign-off folders stay as they are.
-# Two engine runs side by side need about 30 GB; RELEASE_JOBS threads for each slice run.
+# The two engine runs take ENGINE_LOCK in turn, beside the slices' runs of RELEASE_JOBS threads each.
 RELEASE_OUT := build/release
 RELEASE_JOBS ?= 2
 RELEASE_STATUS := $(RELEASE_OUT)/status
@@ -345,7 +348,7 @@ release_slice:
 
 release_engine:
 	mkdir -p $(RELEASE_STATUS)
-	signoff run signoff/rse_engine.toml --release -j $(ENGINE_JOBS) --out $(RELEASE_OUT)/rse_engine; \
+	flock $(ENGINE_LOCK) signoff run signoff/rse_engine.toml --release -j $(ENGINE_JOBS) --out $(RELEASE_OUT)/rse_engine; \
 	echo $$? > $(RELEASE_STATUS)/rse_engine
 
 release_slice_eco:
@@ -355,7 +358,7 @@ release_slice_eco:
 
 release_engine_eco:
 	mkdir -p $(RELEASE_STATUS)
-	signoff run signoff/rse_engine_eco.toml --release -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) --out $(RELEASE_OUT)/rse_engine_eco; \
+	flock $(ENGINE_LOCK) signoff run signoff/rse_engine_eco.toml --release -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) --out $(RELEASE_OUT)/rse_engine_eco; \
 	echo $$? > $(RELEASE_STATUS)/rse_engine_eco
 
 release: release_slice release_engine release_slice_eco release_engine_eco

@@ -149,7 +149,8 @@ eco_signoff_slice: eco_slice
 	signoff run signoff/rse_slice_eco.toml -j $(JOBS) $(ECO_SLICE_VARS) $(SIGNOFF_ARGS) --out $(ECO_SLICE_SIGNOFF)
 
 eco_signoff_engine: eco_engine_gds eco_abstract
-	signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF)
+	mkdir -p $(dir $(ENGINE_LOCK))
+	flock $(ENGINE_LOCK) signoff run signoff/rse_engine_eco.toml -j $(ENGINE_JOBS) $(ECO_ENGINE_VARS) $(SIGNOFF_ARGS) --out $(ECO_ENGINE_SIGNOFF)
 
 # Flat timing after the ECO, with the ECO'd slice's sign-off netlist and parasitics in all four
 # copies, beside flat timing of the frozen design (make flat_timing). The scan ECO's new hops are

@@ -281,14 +281,14 @@ flat_timing:
 	exit $$status
 
 # Sign-off of both levels and of the ECO from RTL (make -j 2 signoff)
-# The slice's run while the engine is built, then the engine's, and the ECO'd engine's after it,
-# with the ECO's build and the ECO'd slice's run beside the engine's. Every engine run, here, in make
-# release and in make eco_signoff_engine, holds ENGINE_LOCK while it runs, so that whatever make's -j
-# and whichever targets start them, one engine run at a time holds memory; a second one waits for it.
-# Every check runs even
-# where one before it fails; each run's exit status is kept, and the target fails at the end if
-# any failed. SIGNOFF OPEN (every miss listed as pending) exits 0. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, to be committed after a change that moves figures.
+# The slice's run while the engine is built, then the engine's and the ECO'd engine's one after the
+# other, with the ECO's build and the ECO'd slice's run beside them. Every engine run, here, in make
+# release and in make eco_signoff_engine, holds ENGINE_LOCK (flock) while it runs, so that one engine
+# run at a time holds memory, whatever make's -j and whichever targets start them; another waits
+# for the lock. Every check runs even where one before it fails; each run's exit status is kept,
+# and the target fails at the end if any failed. SIGNOFF OPEN (every miss listed as pending) exits
+# 0. SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed after a change that moves
+# figures.
 JOBS ?= 8
 ENGINE_JOBS ?= 4
 SIGNOFF_ARGS ?=

@@ -20,7 +20,8 @@ views of the result, and proves the ECO'd netlist equal to the patched RTL
 GDS again with the ECO'd slice inside.
 ``make eco_signoff_slice`` and then ``make eco_signoff_engine`` sign both
 levels off with ``signoff/rse_slice_eco.toml`` and
-``signoff/rse_engine_eco.toml``.
+``signoff/rse_engine_eco.toml``; the engine's run waits for any other engine
+sign-off in the same build to end (``build/engine_run.lock``).
 
 ===================== ======================================= ==========================================
 Variable              Default                                 Meaning
